@@ -1,0 +1,188 @@
+Vieques-IOMMU design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show. Findings R1 to R14 come from that review.
+The changes that followed were reviewed again in the same way, which gave S1
+to S3. The fixes are part of *Vieques-IOMMU specification* and *Vieques-IOMMU
+interface*. The bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The search finds the greatest base at or below the key but does not
+       check whose range it is. A domain 6 request for page 0x150 lands on
+       domain 5's range 0x100 to 0x1FF and is allowed with domain 5's key ID.
+       A key below every base reads descriptor row 0, which is never written.
+     - serious
+     - Each level also compares view and domain for equality. The best node
+       carries a found flag and the equality flag, and E16 denies unless both
+       are set.
+     - ``+test=outcome`` (neighbouring ranges of two domains, keys below and
+       above every base)
+   * - R2
+     - The outcome of a range in the cache overlapping one in the tree is
+       undefined. A cached grant with its exception in the tree lets a write
+       through the exception. Overlapping tree ranges make a read of page
+       0x200 find the exception and be denied although the grant covers it.
+     - serious
+     - The lowest covering cache entry decides, else the covering tree range,
+       else the request is denied. Tree ranges must not overlap, and
+       exceptions go into the cache.
+     - ``+test=outcome``
+   * - R3
+     - Both lanes deny in one cycle, or one lane's hit deny and miss deny come
+       out together, and the router takes one record. The other is lost with
+       no count and no overflow flag. A buffer read also blocks a write in the
+       same cycle.
+     - serious
+     - Each lane forms records from its in-order response stream into a
+       four-entry queue. Buffer writes win over reads. Each drop is counted
+       against its queue and sets its overflow flag.
+     - ``+test=faults`` (both slots denying every cycle for 1,000 cycles,
+       drop counts against the model)
+   * - R4
+     - With the fallback pipeline a miss takes 23 cycles and a 16-entry hit
+       queue overflows. After 17 misses and 17 hits at full rate the 17th
+       hit's response is lost and its pending-TLP entry never retires.
+     - serious
+     - One in-order completion queue per lane, 12 entries deep (18 with the
+       fallback), derived from both latency parameters and guarded by an
+       overflow assertion.
+     - ``+test=latency`` (17 misses then 17 hits), and the assertion
+   * - R5
+     - A write miss to page A and a write hit to page B one cycle later are
+       answered 10 cycles apart in reverse order, so the root complex could
+       let a posted write pass an earlier one.
+     - moderate
+     - Responses return in acceptance order within each slot. The tag is for
+       matching only.
+     - ``+test=order``
+   * - R6
+     - A core reset alone clears the FIFO's read pointer while the write
+       pointer stands at 5, and five old writes are replayed after the reset,
+       possibly setting enable. A jump of several Gray bits lets the write side
+       overwrite unread entries.
+     - serious
+     - The core reset clears both sides of the FIFO, the ``hclk`` side through
+       a synchroniser. Its minimum length lets each cleared pointer pass the
+       other side's synchroniser first. (S2 changed how the FIFO is reset.)
+     - ``+test=resets``
+   * - R7
+     - Clock-gated cache entries and flop tree levels get no clock during
+       reset, so the synchronous reset does not reach them. Random valid bits
+       after power-up give hits with random key IDs.
+     - serious
+     - Each clock gate's enable is ORed with the registered reset. Pipeline
+       valid bits sit on ungated flops.
+     - ``+test=resets`` (random start state, then lookups with an empty
+       cache), and the four-state simulation after reset
+   * - R8
+     - A range committed in 64-bit pieces leaves, for about 7 core cycles, a
+       cache entry with the new domain and the old permissions and key ID, or
+       a tree node with its new key and the old descriptor.
+     - serious
+     - Software stages a whole range, and one commit sends it as one token of
+       up to 128 bits. A node and its descriptor are written by the same
+       token.
+     - ``+test=race``
+   * - R9
+     - While the block is disabled after power-up, a deny reads an unknown
+       context row with its fault enable set, and the router sends a 192-bit
+       write to a random host address taken from unknown queue words.
+     - serious
+     - No fault record while disabled. A configured flag per queue, cleared
+       by core reset and set by a queue configure token. Records for a queue
+       that is not configured are dropped and counted.
+     - ``+test=early``, and the four-state simulation (``flt_valid`` known
+       after reset)
+   * - R10
+     - The first AHB transfer after ``hresetn`` rises meets a slave still held
+       by its reset synchroniser and completes with OKAY, and the write is
+       lost.
+     - moderate
+     - ``hresetn`` is released on an ``hclk`` edge, as AMBA systems provide
+       it, and resets the slave directly.
+     - ``+test=ahb``
+   * - R11
+     - The level-10 compare feeds all 11 descriptor address bits and 8 bank
+       enables in the same cycle, about 725 ps in all.
+     - serious (as first read)
+     - The best index is registered at E13 and drives the banks in a cycle of
+       its own. Reading both candidate banks at once is kept as the way to
+       win that cycle back.
+     - placed timing of descriptor address paths at SS
+   * - R12
+     - A clock insertion delay of about 280 ps was taken to fail the 345 ps
+       output budget of the fault write channel.
+     - moderate
+     - None as stated, because port budgets count from the mean clock arrival
+       at the port registers. What remains is that each interface's port
+       registers must arrive within 30 ps of their mean.
+     - sign-off clocks check per interface
+   * - R13
+     - The scan flop swap (0.36 against 0.29 um2) pushes a 340 by 170 um
+       outline to about 63% utilization.
+     - moderate
+     - The outline is set at RTL freeze from the placed area after scan, the
+       clock tree and repair.
+     - utilization check at RTL freeze
+   * - R14
+     - Hold into SRAM inputs (55 ps derated plus 8 ps) fails at FF by 13 to
+       25 ps from a flop beside the macro, on about 1,000 pins.
+     - moderate
+     - One delay cell for each such input, counted in the instance count and
+       the area.
+     - hold at FF in sign-off
+   * - S1
+     - Core reset cleared the flop nodes to key 0 with depth 1. With every
+       range in the cache and no node written, a view 0, domain 0 request
+       that misses the cache matches the root (base 0) and reads descriptor
+       row 1, which was never written. With nodes 2 and 1 in use and node 3
+       unused, a domain 5 key covered by node 1 moves on to node 3, takes its
+       key 0 as the best base and fails the equality check.
+     - serious
+     - Each node has a valid bit, and core reset clears the flop levels to
+       invalid. An invalid node compares above all keys. Software writes
+       each SRAM node of the levels in use, as invalid where it holds no
+       range.
+     - ``+test=outcome`` and ``+test=early``
+   * - S2
+     - A commit that revokes a grant is answered OKAY and ``hresetn`` falls
+       0.2 ns later. The reset and the new write pointer pass their
+       synchronisers together, so the core side clears its pointers instead
+       of reading the token, and the revoked DMA stays allowed.
+     - serious
+     - The FIFO is reset from ``core_rst_n`` only, synchronised into ``hclk``
+       for the write side. ``hresetn`` clears only the AHB slave and the
+       staging words, so a token answered OKAY is always written.
+     - ``+test=resets``
+   * - S3
+     - Head and tail shared one queue word. The router read it, ``flt_ready``
+       stalled for 20 cycles while software moved the head, and the router's
+       write-back of its old copy restored head 0. Software cannot write a
+       current tail itself, because table space is write-only.
+     - serious
+     - Software alone writes words 0 and 1 (base, head and size). The router
+       alone keeps tail, phase, overflow flag, drop count and configured flag
+       in flops, read back through ``QSEL``, ``QSTAT`` and ``QDROP``. Each
+       record carries a phase bit. The router now reads two words for each
+       record and drains one record every two cycles at best.
+     - ``+test=faults``
+
+Cases settled without a finding: the completion queue bound in the 17-cycle
+pipeline, the order of table writes against lookups within a lane and across
+both lanes at the shared cache, row addressing at each tree level, the area of
+the 43 macros (25,722 um2), the macro power (77.0 mW), the 520 south-edge pins
+at 0.65 um average pitch, and the steps of the range cache each having a whole
+cycle. A core reset in mid-traffic drops accepted requests without a response.
+That is intended, and *Vieques-IOMMU integration notes* require the root
+complex's transaction layer to be reset with the block.

@@ -1,0 +1,715 @@
+Vieques-IOMMU specification
+===========================
+
+``vieques_iommu`` checks every DMA request of one root complex against sorted
+address ranges and answers allow or deny, together with the encryption key ID
+that the root complex attaches to the transfer. The server I/O die has four
+root complexes and one instance of the block beside each. The block is one
+flat level, closed in ASAP7 at 1.45 GHz on M1 to M7 only, with about 82,000
+placed standard-cell instances and 43 SRAM macros.
+
+Ports, formats, registers, tokens, fault records and reset behaviour are
+specified in *Vieques-IOMMU interface*. The placement of macros, pins and
+channels is described in *Vieques-IOMMU floorplan*.
+
+Structure
+---------
+
+The block has two lookup lanes. Slot 0 of the request channel is served by
+lane 0 and slot 1 by lane 1, so each lane takes at most one request a cycle
+and neither lane waits for the other. A lane holds its own copy of the
+contexts, the tree and the descriptors, and a pipeline that checks one request
+a cycle against them. The range cache, the fault router, the write engine and
+the AHB-Lite slave are shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - input stage (per lane)
+     - ``core_clk``
+     - input register, two 256x32 context macros, key register
+   * - search pipeline (per lane)
+     - ``core_clk``
+     - tree levels 0 to 4 in flops, levels 5 to 10 in SRAM, eight descriptor
+       banks, limit and permission check
+   * - response merge (per lane)
+     - ``core_clk``
+     - completion queue, output register, four-entry fault record queue
+   * - range cache
+     - ``core_clk``
+     - 16 entries in flops, 16 base and limit comparator pairs for each lane,
+       priority resolve
+   * - fault router
+     - ``core_clk``
+     - fault buffer, queue words, per-queue state in flops
+   * - write engine
+     - ``core_clk``
+     - read side of the token FIFO, token insertion into both lanes
+   * - AHB-Lite slave
+     - ``hclk``
+     - registers, staging words, write side of the token FIFO
+
+The sizing parameter ``LANES`` (1 or 2, default 2) sets the number of lanes.
+With one lane both slots share it in round-robin order, and the second set of
+lane macros is not built. That removes about 40% of the instances. We plan for
+two lanes, which gives the 43 macros. The section `Size`_ says how the value
+is chosen.
+
+Clocks and modes
+----------------
+
+``core_clk`` runs at 1.45 GHz (689.6 ps in the SDC) and clocks everything
+except the AHB-Lite slave and the write side of the token FIFO, which run on
+``hclk`` at 400 MHz. The two clocks are asynchronous. All crossings go
+through the token FIFO or through a synchroniser wrapper. A status snapshot
+for ``QSTAT`` and ``QDROP`` is held stable in ``core_clk`` registers and is
+read on ``hclk`` only after its valid flag has passed a synchroniser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``hclk``
+     - ``scan_en``
+     - use
+   * - ``func``
+     - 689.6 ps
+     - 2.5 ns
+     - low
+     - operation
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - high
+     - scan shift at 100 MHz
+
+Lane pipeline
+-------------
+
+A lane is a fixed pipeline that accepts one request a cycle and never stalls.
+Edges are counted after the accepting edge E0. The search starts at E2 for
+each request, in parallel with the range cache, and its result is used only
+when the cache misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registered
+     - why it is there
+   * - E0
+     - request in the input register
+     - beside the south-edge pins, so that the 275 ps input budget ends at a
+       register
+   * - E1
+     - context address in both 256x32 macros
+     - the wire from the input register to the context macros and their setup
+       take the cycle
+   * - E2
+     - context read, key ``{view, domain, page}`` formed
+     - the macro read (240 ps), the select on index bit 8 and the key mux
+   * - E3
+     - key at the shared range cache, beside its comparators
+     - the cache sits in the central strip, up to half a lane's width away
+   * - E4
+     - 16 base and 16 limit compares
+     - two 60-bit compares an entry, for each lane, need the whole cycle
+   * - E5
+     - priority resolve, winning entry's fields
+     - 16-way lowest-index select and the field mux
+   * - E6
+     - hit response in the output register
+     - back to the lane's response merge at the south edge
+   * - E3 to E7
+     - tree levels 0 to 4 from flops
+     - one level a cycle, because each level's node depends on the previous
+       compare
+   * - E7 to E12
+     - tree levels 5 to 10 from SRAM (level L's address at E(L+2))
+     - one SRAM level a cycle, see `Timing of the SRAM step`_
+   * - E13
+     - best node index, found flag, equality flag
+     - the level-10 read and compare take the cycle before
+   * - E14
+     - best index in the descriptor banks
+     - all 11 index bits and all 8 bank enables depend on the level-10
+       compare
+   * - E15
+     - descriptor
+     - macro read
+   * - E16
+     - limit and permission check
+     - 44-bit limit compare and the deny decision
+   * - E17
+     - miss response in the output register
+     - through the completion queue
+
+A hit therefore answers in 6 cycles and a miss in 17, against the limits of 6
+and 24 cycles.
+
+Tree search
+~~~~~~~~~~~
+
+At each level the visited node's key is compared with the 60-bit request key.
+A valid node at or below the key becomes the best node, and the search goes to
+the right child. Otherwise it goes to the left child. An invalid node
+therefore compares above all keys and cannot become the best node. In
+parallel with the 60-bit compare, the node's view and domain are compared with
+the key's for equality. The best node carries a found flag (some node
+qualified) and that equality flag, and E16 denies unless both are set and the
+page is at or below the descriptor's limit. A level at or beyond the tree
+depth ``D`` passes the best node and its flags through unchanged.
+
+The node index is 1-based in breadth-first order. A level-L node with index
+``i`` sits at row ``i - 2**L`` of its level, and levels 9 and 10 spread their
+rows over two and four banks of 256. The descriptor of node ``i`` is at bank
+``i[10:8]``, row ``i[7:0]``. For example, node 1500 is on level 10 at row 476,
+which is bank 1, row 220, and its descriptor is in bank 5 at row 220.
+
+Each SRAM level has one cycle from its read data to the next level's address.
+In that cycle the read data is selected among the level's banks, compared with
+the key, and the result becomes the low address bit of the next level. The
+bank select and all other address bits come from earlier levels, so they are
+known a cycle or more ahead.
+
+The best index is registered at E13 and drives the descriptor banks in a cycle
+of its own. Done in the same cycle as the level-10 compare, that path adds up
+to about 725 ps. If we ever need that cycle back, both candidates can be read
+at once, because the earlier best is always below index 1024 (banks 0 to 3)
+and a level-10 node is always at or above it (banks 4 to 7).
+
+If the SRAM step cannot close, the fallback is a register behind each SRAM
+level. That adds six cycles, and a miss then takes 23, which still meets 24
+but leaves no spare stage.
+
+Lookup outcome
+~~~~~~~~~~~~~~
+
+The deciding range is the lowest-numbered cache entry that covers the key,
+else the tree range that covers it. Tree ranges must not overlap, because the
+search finds the greatest base at or below the key. A narrow exception inside
+a wider grant therefore goes into the cache. The full rule and the deny causes
+are in *Vieques-IOMMU interface*, section "Lookup outcome".
+
+Response merge
+--------------
+
+Each lane returns its responses in acceptance order. At E6 a request
+either goes straight to the output register (a hit with nothing older waiting)
+or is written into an in-order completion queue with its cache result. A hit
+at the head leaves at once, and a miss at the head waits for its search
+result, which arrives at E17 in order. A miss is not delayed, and a hit
+waits at most behind older misses, so all responses are set by E17 under any
+load.
+
+The queue depth follows from the two latencies. A request enters at E6 and
+has left by E17. When the oldest entry leaves at its E17, the lane may have
+accepted one request in each of the 11 cycles after it, and the youngest of
+these is written in the same edge. The queue therefore needs
+``MISS_LATENCY - HIT_LATENCY + 1`` entries, which is 12, or 18 with the
+fallback pipeline. The RTL derives the depth from the two latency parameters,
+and an assertion fires on an overflow. Tokens make no response and take no
+entry.
+
+Memories
+--------
+
+All macros are single-port and sit behind wrapper modules. We write our own
+behavioural models, because the kit ships only an empty stub for
+``fakeram7_128x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - per
+     - macro
+     - count
+     - contents
+   * - contexts, 512 x 32
+     - lane
+     - ``fakeram7_256x32``
+     - 2
+     - index bit 8 selects the macro
+   * - tree levels 5, 6 and 7
+     - lane
+     - ``fakeram7_128x64``
+     - 3
+     - 32, 64 and 128 nodes
+   * - tree levels 8, 9 and 10
+     - lane
+     - ``fakeram_256x64``
+     - 1 + 2 + 4
+     - 256, 512 and 1024 nodes
+   * - descriptors, 2048 x 64
+     - lane
+     - ``fakeram_256x64``
+     - 8
+     - bank ``i[10:8]``
+   * - fault buffer, 128 records of 128 bits
+     - block
+     - ``fakeram7_128x64``
+     - 2
+     - low and high halves
+   * - fault queue words, 64 queues x 2 words
+     - block
+     - ``fakeram7_128x64``
+     - 1
+     - base, and head with size
+
+That is 20 macros a lane and 3 for the block, 43 in all. The area and the
+power used for the IR-drop analysis follow from the macro sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area each (um2)
+     - count
+     - area (um2)
+     - power each (mW)
+     - power (mW)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.24
+     - 30
+     - 21,067.2
+     - 2.0
+     - 60.0
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 361.15
+     - 9
+     - 3,250.4
+     - 1.4
+     - 12.6
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 351.12
+     - 4
+     - 1,404.5
+     - 1.1
+     - 4.4
+   * - total
+     -
+     -
+     - 43
+     - 25,722.1
+     -
+     - 77.0
+
+A lane's 20 macros take 12,319.3 um2, and the three block macros 1,083.5 um2.
+The macro timing views are typical only, so sign-off derates them by 10% and
+the figures that rest on them are estimates.
+
+The rest of the storage is in flops. Tree levels 0 to 4 hold 31 nodes of 61
+bits in each lane, 1,891 flops, cleared to invalid by core reset. The range
+cache holds 16 entries of 123 bits, 1,968 flops. The fault router keeps 35
+bits for each of the 64 queues (tail, phase, overflow flag, drop count and
+configured flag), 2,240 flops.
+
+Table writes and ordering
+-------------------------
+
+Software writes the words of one whole range into the staging registers, and a
+commit sends them as one token of up to 128 bits. A cache entry is one token,
+and so is a tree node together with its descriptor, so no lookup can see half
+of a range. Tokens cross to ``core_clk`` through a four-entry asynchronous
+FIFO with Gray-coded pointers. Its storage and write pointer sit on ``hclk``
+at the west edge.
+
+The write engine inserts each table or control token into both lanes in the
+same cycle. It takes that cycle's request slot, and because ``req_ready`` is a
+register output, the engine decides one cycle ahead. The token then travels
+down each lane with the lookups, in the payload registers that a request would
+use, and each table is written when the token reaches the stage that owns it.
+A node and its descriptor are written by the same token as it passes their two
+stages. The shared range cache is written once, at the token's E4 edge. A
+lookup reads the cache in two cycles (the compares before its E4 and the field
+select before its E5), and a write at that edge falls after both reads of the
+lookup ahead of the token and before both reads of the lookup behind it.
+The enable bit and the tree depth travel the same way, and each stage that
+uses them updates its copy as the control token passes.
+
+Because the lanes never stall, a lookup accepted before a token reaches each
+stage ahead of it, and a lookup accepted after it reaches each stage behind
+it. Each lookup therefore sees exactly the tokens that entered before it. The
+token enters both lanes in the same cycle and the cache is written at the same
+stage for both, so this holds across the lanes too.
+
+Queue tokens and status tokens go to the fault router and take no request
+slot. The core side counts finished tokens and returns the count to ``hclk``
+in Gray code, and ``STATUS[0]`` (busy) is set while that count trails the
+number of tokens sent. Table space is write-only.
+
+Fault routing
+-------------
+
+Each lane forms fault records from its in-order response stream, so it makes
+at most one record a cycle, and holds them in a four-entry record queue. The
+fault router takes one record a cycle from the two lane queues in round-robin
+order and writes it into the fault buffer (two 128x64 macros, one for each
+half of the record). Buffer writes have priority over buffer reads.
+
+For the oldest buffered record the router reads word 0 (base) and word 1
+(head and size) of the record's guest queue, one word a cycle through the
+single port of the queue-word macro. It combines them with the tail and phase
+that it keeps in flops, forms the entry address, tests for a full queue and
+sends the address and the record, with its phase bit, on the 192-bit write
+channel. When ``flt_ready`` is high the tail advances and the phase inverts on
+a wrap. The two word reads bound the router to one record every two cycles at
+best, 725 million records a second. Lookups never wait for faults.
+
+Software writes words 0 and 1 only, through queue configure and head update
+tokens, which use the same macro port. Tail, phase, overflow flag, drop count
+and configured flag are held by the router alone and are read back through
+``QSEL``, ``QSTAT`` and ``QDROP``. With this split no write-back of the router
+can overwrite a head that software has moved, and software needs no tail to
+write a head. A record that finds its lane queue, the buffer or its guest
+queue full, or its queue not configured, is dropped and counted against its
+queue. The rules are in *Vieques-IOMMU interface*, section "Fault records".
+
+Resets
+------
+
+All registers use synchronous resets. ``core_rst_n`` is asynchronous and
+passes through a two-flop synchroniser and a registered fan-out tree of at
+most four levels. The tree's last level drives the synchronous resets of the core flops
+and is ORed into the enable of each clock gate, so that gated flops see their
+reset too. A second two-flop synchroniser and one register bring the core
+reset into ``hclk`` for the write side of the token FIFO and for ``STATUS[1]``.
+``hresetn`` is released on an ``hclk`` edge, as AMBA systems provide it, and
+resets the AHB-Lite slave directly, so the slave leaves reset in the same
+cycle as the fabric's masters.
+
+The token FIFO is reset from ``core_rst_n`` only. ``hresetn`` clears the
+slave and the staging words but not the FIFO, so a token that was answered
+OKAY is always written, even when ``hresetn`` falls right after the commit.
+What each reset clears, and the release of ``req_ready`` and ``STATUS[1]``,
+are specified in *Vieques-IOMMU interface*, section "Resets".
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A change on a reset input acts within the number of edges below. The first
+edge can miss the change, because a reset can fall at any point of a cycle and
+``core_rst_n`` can also rise at any point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - edges
+     - made of
+   * - ``core_rst_n`` to the core flops and ``req_ready``
+     - 8 ``core_clk``
+     - 1 missed, 2 synchroniser, up to 4 tree, 1 to clear or release
+   * - ``core_rst_n`` to the ``hclk`` side and ``STATUS[1]``
+     - 4 ``hclk``
+     - 1 missed, 2 synchroniser, 1 to clear or release
+   * - ``hresetn`` to the AHB-Lite slave
+     - 2 ``hclk``
+     - 1 missed, 1 to clear
+
+A core reset must clear both sides of the FIFO, and each side's cleared
+pointer must pass the other side's pointer synchroniser (3 edges) before that
+side leaves reset. Otherwise a pointer that jumps to zero changes several Gray
+bits at once in front of a live synchroniser. With ``Tc`` and ``Th`` the two
+periods, a core reset of length ``L`` is enough when
+
+- ``L >= 8 Tc + 3 Th`` (core side cleared, then seen on ``hclk``), and
+- ``L >= 4 Th + 3 Tc`` (``hclk`` side cleared, then seen on ``core_clk``).
+
+At 689.6 ps and 2.5 ns these need 13.0 ns and 12.1 ns. The interface asks for
+at least 32 ``core_clk`` cycles and at least 8 ``hclk`` cycles. The 32 core
+cycles meet both conditions for any ``Th`` up to 7.25 ``Tc``, and the 8
+``hclk`` cycles meet both for any ``Th`` of at least 1.6 ``Tc``, so the pair
+holds at every clock ratio. In ``func`` the minimum is 22.1 ns, which leaves
+9 ns of margin. ``hresetn`` needs 2 ``hclk`` cycles, from the table above.
+
+Scan and clock gating
+---------------------
+
+Full scan uses 16 chains. No chain mixes the clocks, so the ``hclk`` flops
+form one chain of their own and the ``core_clk`` flops are split evenly over
+the other 15. The ``hclk`` chain is the shortest and sets no limit on the
+shift time. Flops are swapped for scan flops (``SDFHx1``) after the floorplan
+and stitched by location after the first global placement.
+
+Clock gates are ``ICGx*`` cells behind a wrapper, with their test enable on
+``scan_en``. They gate the flop tree levels and the range cache entries, which
+change only when a token passes, and the payload registers of idle pipeline
+stages. Each gate's enable is ORed with the registered reset. Pipeline valid
+bits sit on ungated flops.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edge south. Lane 0 fills the west
+half and lane 1 the east half as its mirror image, so that each slot's pins
+sit below its own lane. Each lane's chain runs northward from the south edge.
+The input registers, context macros and response merge form a band along the
+south edge, the tree levels follow above it in order, and the descriptor banks
+sit at the north. The macros stand in facing pairs, so that their M4 pins
+open onto a shared channel that holds the level's compare logic. The range
+cache and the fault router sit in the central strip, with the router near the
+middle of the south edge. The AHB-Lite slave and the token FIFO sit at the
+west edge, and the write engine reaches both lanes through register chains of
+equal length. *Vieques-IOMMU floorplan* gives the placement script and the
+keep-outs.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization counts the macros and the standard cells against the core area.
+It is set to 62% at RTL freeze, from the placed area measured after scan, the
+clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - macros
+     - 25,722
+   * - standard cells, with scan flops and 1,000 to 3,000 hold delay cells
+     - 10,000 to 11,000
+   * - placed area
+     - 35,700 to 36,700
+   * - core at 62%
+     - 57,600 to 59,200
+
+At 2:1 that is between 340 by 170 um and 344 by 172 um. Until RTL freeze the
+outline is 360 by 180 um, which puts the same area at 55% to 57% and leaves
+room for the scan swap (0.36 against 0.29 um2 a flop).
+
+Pins
+~~~~
+
+The south edge carries the request, response and fault write channels, 520
+pins in all. From west to east they are grouped so that each slot's pins sit
+under its lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - request slot 0
+     - 130
+   * - response slot 0
+     - 33
+   * - fault write channel
+     - 194
+   * - response slot 1
+     - 33
+   * - request slot 1
+     - 130
+   * - total
+     - 520
+
+Each bus runs LSB west, and pins alternate between M3 and M5. At an average
+pitch of 0.65 um the 520 pins span 337.4 um, which fits the 340 to 344 um
+south edge expected at RTL freeze. Pins on one layer are then 1.3 um apart,
+about 36 M3 tracks or 27 M5 tracks. The west edge carries the AHB-Lite port,
+the clocks, the resets and scan, 150 pins on a 170 um edge. North and east
+face SerDes and carry no pins. The pin order is written by a script from the
+port list in *Vieques-IOMMU interface*.
+
+Power and clock
+---------------
+
+M1 and M2 carry the rails, M5 and M6 the straps, and M7 the top straps and
+the block's supply pins. Signals share M5 to M7, so the straps take no more
+tracks than the 3% IR-drop limit needs. Each macro gets M5 straps across its
+M4 supply pins. At SS the limit is 18.9 mV a rail. The drop is judged with the
+77.0 mW of the macros (122 mA at 0.63 V) plus the logic at the activity of the
+sustained workload.
+
+``core_clk`` enters at the west edge and runs east on a trunk with a
+non-default rule along the middle of the die. The macros hang on the same
+tree as the flops, so that one level's read data and the next level's address
+see little skew. ``hclk`` serves only the AHB-Lite slave and the write side
+of the FIFO at the west edge.
+
+SRAM inputs need 50 ps of hold (55 ps derated) plus the 8 ps hold
+uncertainty. A flop beside the macro does not give that at FF, so each
+flop-driven SRAM input gets a delay cell, about 1,000 to 3,000 instances that
+are counted in the area above.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay is outside them. Each interface's port registers must arrive
+within 30 ps of their mean. The time left inside the block is the period less
+the outside delay, the setup uncertainty and those 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - outside
+     - inside
+   * - requests (``req_*``, in and out)
+     - ``core_clk``
+     - 275 ps
+     - 364.6 ps
+   * - responses (``rsp_*``)
+     - ``core_clk``
+     - 310 ps
+     - 329.6 ps
+   * - fault writes (``flt_*``, in and out)
+     - ``core_clk``
+     - 345 ps
+     - 294.6 ps
+   * - AHB-Lite (``ahb_*``)
+     - ``hclk``
+     - 1.25 ns
+     - 1.145 ns
+   * - ``hresetn``
+     - ``hclk``
+     - 1.0 ns (40%)
+     - 1.395 ns
+   * - every port in ``shift``
+     - both
+     - 4.0 ns (40%)
+     - 5.9 ns
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF,
+in both modes. ``core_rst_n`` is asynchronous and has no budget. The port
+registers of the request and response channels sit in the south band right
+above their pins, and the fault write registers beside the router.
+
+Timing of the SRAM step
+-----------------------
+
+The SRAM step runs from one level's clock edge through its read data, bank
+select and compare to the next level's address pins. It is the longest path of
+the lane. The wire into level 10 is longer (up to 95 um against 60 um) and
+drives four banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+     - into level 10 (ps)
+   * - SRAM clock to read data, 218 ps + 10%
+     - 240
+     - 240
+   * - bank select
+     - 25
+     - 25
+   * - 60-bit compare
+     - 160
+     - 160
+   * - address bit and enables
+     - 25
+     - 25
+   * - wire to the next level
+     - 40
+     - 95
+   * - SRAM setup, 50 ps + 10%
+     - 55
+     - 55
+   * - setup uncertainty
+     - 20
+     - 20
+   * - skew and 5% derate
+     - 30
+     - 30
+   * - total
+     - 595
+     - 650
+
+Against the 689.6 ps period that leaves 94.6 ps on the steps into levels 6 to
+9 and 39.6 ps on the step into level 10. The figures rest on typical-only macro views and are
+estimates.
+
+Size
+----
+
+The standard-cell count is taken from the first synthesis of the full design,
+once for each value of ``LANES``. To each count we add the cells that the
+layout adds (clock tree buffers, hold delay cells on SRAM inputs and repair
+buffers), and ``LANES`` is set to the value whose estimate comes nearest the
+planned instance count. After that the count is read from the placed database
+after the clock tree and repair, as standard-cell instances without macros,
+tap cells and fill cells.
+
+Sign-off plan
+-------------
+
+The design is signed off as one level, ``vieques_iommu``, in the modes
+``func`` and ``shift``. Setup is timed at SS (0.63 V, 100 C) and hold at SS
+and FF, with extracted parasitics and 5% OCV. Setup uncertainty is 20 ps on
+``core_clk`` and 75 ps on ``hclk``, and hold uncertainty is 8 ps. At most 35%
+of the instances may be SLVT, and the GDS holds no shape on M8, M9, V7 or V8.
+
+The testbench is self-checking against the reference model and has the runs
+below, each selected by its ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``workload``
+     - sustained traffic with every slot offering a request each cycle,
+       throughput and the activity for power
+   * - ``latency``
+     - latency without contention, and 17 misses followed by 17 hits at full
+       rate
+   * - ``outcome``
+     - lookup outcomes, overlaps between cache and tree, unused and invalid
+       nodes
+   * - ``race``
+     - lookups every cycle against ranges being rewritten, at token
+       granularity
+   * - ``faults``
+     - fault records, drops, queue full and ``flt_ready`` stalls with head
+       updates
+   * - ``order``
+     - response order within each slot
+   * - ``early``
+     - requests before any table is loaded and while disabled
+   * - ``resets``
+     - each reset alone and both together, in mid-traffic, at minimum length
+       and in each cycle of a FIFO transfer
+   * - ``ahb``
+     - register access, errors, wait states and a transfer right after
+       ``hresetn``
+
+The testbench prints the figures below, which the sign-off limits bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - printed line
+     - from
+     - limit
+   * - ``FIGURE hit_latency_cycles``
+     - runs without contention
+     - at most 6
+   * - ``FIGURE miss_latency_cycles``
+     - runs without contention
+     - at most 24
+   * - ``FIGURE lookups_per_lane_kcycle``
+     - ``workload``
+     - at least 990
+
+A lane takes one request a cycle, so the workload loses only the slots that
+tokens take. The limit of 990 leaves one slot in a hundred for them.
+
+The SLVT share, the utilization, the pin order and sides, the macro
+orientation, the routing layers, the absence of shapes above M7 and the scan
+chains are measured by the project's own scripts. So are a scan shift
+simulation through every chain and a four-state simulation in which no control
+output is unknown after reset.
