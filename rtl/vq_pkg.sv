@@ -34,4 +34,42 @@ package vq_pkg;
     logic [127:0] payload;
   } token_t;
 
+  // Lane tree search
+  localparam int TREE_LEVELS = 11;
+  localparam int FLOP_LEVELS = 5;
+
+  // What a tree stage holds
+  typedef struct packed {
+    logic request;
+    logic cache_token;
+    logic node_token;
+    logic control_token;
+  } tree_valid_t;
+
+  // A request keeps its key in word[59:0] and its access type in word[60],
+  // and a token keeps its payload in word. The previous level's outcome is
+  // node[0] and equal, and best and same leave it out until the next step
+  // takes it in, which keeps the compare result off all but one register.
+  // A node token keeps its parent's index in node and its own index in best.
+  // Its low index bit reaches the address of the level that owns it through
+  // the compare, as a request's does.
+  typedef struct packed {
+    logic [127:0] word;
+    logic [10:0] node;
+    logic [10:0] best;
+    logic same;
+    logic equal;
+    logic [3:0] select;
+    logic force_take;
+  } tree_state_t;
+
+  // Request fields kept for the response and the fault record
+  typedef struct packed {
+    logic fault_enable;
+    logic [5:0] fault_queue;
+    logic context_valid;
+    logic slot;
+    logic [97:0] request;
+  } request_record_t;
+
 endpackage
