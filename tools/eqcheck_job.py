@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Write the eqcheck job that proves a netlist of vieques_iommu against the RTL."""
+
+import argparse
+import re
+import shutil
+from pathlib import Path
+
+TOP = "vieques_iommu"
+CLOCKS = ("core_clk", "hclk")
+
+
+def without_port(text, port):
+    """The netlist with an output port turned into a wire, as the reference lacks it."""
+    header = re.search(r"module\s+" + TOP + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        raise SystemExit(f"eqcheck_job: no module {TOP} in the netlist")
+    ports = [name.strip() for name in header.group(1).split(",")]
+    if port not in ports:
+        raise SystemExit(f"eqcheck_job: the netlist has no port {port}")
+    kept = ", ".join(name for name in ports if name != port)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    declaration = re.compile(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?" + port + r"\s*;)", re.M)
+    text, count = declaration.subn(r"\1wire\2", text, count=1)
+    if count != 1:
+        raise SystemExit(f"eqcheck_job: no output declaration of {port}")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--stages", type=Path, required=True)
+    parser.add_argument("--lib", type=Path, action="append", required=True)
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--threads", type=int, default=6)
+    parser.add_argument("folder", type=Path)
+    args = parser.parse_args()
+
+    folder = args.folder.resolve()
+    inputs = folder / "in"
+    text = args.netlist.read_text()
+    for port in args.remove_port:
+        text = without_port(text, port)
+    (inputs / "netlist.v").write_text(text)
+    shutil.rmtree(inputs / "stages", ignore_errors=True)
+    shutil.copytree(args.stages.resolve(), inputs / "stages")
+
+    libraries = ", ".join(f"'{lib.resolve()}'" for lib in args.lib)
+    clocks = ", ".join(f"'{clock}'" for clock in CLOCKS)
+    job = f"""input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: '{TOP}'
+verilog_design2_top: '{TOP}'
+liberty_files: [{libraries}]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [{clocks}]
+control_rule: off
+constants: {{scan_en: 0}}
+hints: ['in/stages']
+budget_wall_s: {args.wall}
+threads: {args.threads}
+report_json: report.json
+log_file: eqcheck.log
+"""
+    (folder / "job.yaml").write_text(job)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,110 @@
+# Tool commands of the build, included by the top Makefile
+# gatesyn synthesizes, laypnr runs the stock flow's layout steps and eqcheck
+# proves netlists against the RTL.
+
+LAYPNR = /usr/local/bin/laypnr
+MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+
+# Libraries of each corner, standard cells first
+corner_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
+
+# Synthesis
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/vieques_iommu.v
+
+define synthesize
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(PLATFORM_DIR) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+endef
+
+# Layout
+# The stock flow runs on laypnr from the synthesized netlist. Each stage
+# starts from the saved database of the stage before, which -o keeps make
+# from building again, and the netlist and constraints are placed where the
+# flow's own synthesis would have written them.
+FLOW_WORK = $(abspath $(BUILD))/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/vieques_iommu/base
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+keep = $(foreach file,$(1),-o $(FLOW_RESULTS)/$(file))
+
+define flow_floorplan
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/vieques_iommu_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
+	$(FLOW_MAKE) clean_floorplan
+	$(FLOW_MAKE) floorplan
+endef
+
+define flow_place
+	$(FLOW_MAKE) clean_place
+	$(FLOW_MAKE) $(call keep,2_floorplan.odb 2_floorplan.sdc) place
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(FLOW_RESULTS)/3_place.def \
+	  $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1
+endef
+
+define flow_cts
+	$(FLOW_MAKE) clean_cts
+	$(FLOW_MAKE) $(call keep,3_place.odb 3_place.sdc) cts
+endef
+
+define flow_route
+	$(FLOW_MAKE) clean_route
+	$(FLOW_MAKE) $(call keep,4_cts.odb 4_cts.sdc) route
+endef
+
+define flow_final
+	$(FLOW_MAKE) clean_finish
+	$(FLOW_MAKE) $(call keep,5_route.odb 5_route.sdc) finish
+endef
+
+# Hand-off views
+# Each corner's timing model comes from a session with that corner alone,
+# and from constraints without the ports' driving cell, which the model
+# would otherwise count into every arc.
+define handoff_views
+	mkdir -p $(HANDOFF)
+	grep -v set_driving_cell constraints/vieques_iommu_func.sdc > $(HANDOFF)/model.sdc
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  CORNER=$$corner LIBS="$$libs" ODB=$(FLOW_RESULTS)/6_final.odb \
+	    SPEF=$(FLOW_RESULTS)/6_final.spef SDC=$(HANDOFF)/model.sdc OUT=$(HANDOFF) \
+	    $(LAYPNR) -exit tools/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	rm $(HANDOFF)/model.sdc
+endef
+
+# Equivalence
+# The reference and the netlist lose the scan outputs, and scan_en is held
+# low, so that the netlist is compared in functional mode. eqcheck refuses
+# paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one below.
+EQ_DIR = $(BUILD)/eqcheck
+EQ_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(SYNTH_NETLIST))
+
+define prove_equivalence
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top vieques_iommu $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v rtl/vq_pkg.sv \
+	  $(filter-out rtl/vq_pkg.sv,$(sort $(wildcard rtl/*.sv))) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck_job.py --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages \
+	  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out $(EQ_DIR)
+	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; exit $$status
+endef
