@@ -1,0 +1,111 @@
+# Vieques-IOMMU build: technology, synthesis, layout, checks and hand-off
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := flow
+
+BUILD = build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(CURDIR)/$(BUILD)/platform/asap7_7m
+STAMPS = $(BUILD)/stamps
+HANDOFF = $(BUILD)/handoff
+
+include tools/flow.mk
+
+.PHONY: technology synth floorplan place cts route final flow early eqcheck bench signoff handoff
+
+# Content hashes
+# A stage runs again only when the content of its inputs changes or its
+# result is missing. Its key covers its own inputs and the key of the stage
+# before, so a change reaches every later stage.
+# $(call stage,NAME,STAGE BEFORE,INPUTS,RESULT)
+define stage
+	@mkdir -p $(STAMPS)
+	@key=$$( { cat $(STAMPS)/$(2).key 2>/dev/null || true; \
+	  for file in $(3); do echo "$$file"; cat "$$file" 2>/dev/null || true; done; } \
+	  | sha256sum | cut -d' ' -f1 ); \
+	if [ -e $(4) ] && [ "$$key" = "$$(cat $(STAMPS)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(STAMPS)/$(1).key; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory run-$(1); \
+	  echo "$$key" > $(STAMPS)/$(1).key; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(STAMPS)/times.log; \
+	fi
+endef
+
+RTL = $(sort $(wildcard rtl/*.sv))
+FUNC_SDC = constraints/vieques_iommu_func.sdc
+FLOOR_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl scan_replace.tcl macro_placement.tcl pdn.tcl)
+
+# Stages
+technology:
+	$(call stage,technology,,scripts/derive_technology.py,$(PLATFORM_DIR)/manifest.txt)
+
+synth: technology
+	$(call stage,synth,technology,tools/synth.tcl $(FUNC_SDC) $(RTL),$(SYNTH_NETLIST))
+
+floorplan: synth
+	$(call stage,floorplan,synth,flow/config.mk tools/flow.mk $(FLOOR_HOOKS),$(FLOW_RESULTS)/2_floorplan.odb)
+
+place: floorplan
+	$(call stage,place,floorplan,flow/scan_stitch.tcl,$(FLOW_RESULTS)/3_place.def)
+
+cts: place
+	$(call stage,cts,place,flow/cts.tcl flow/post_cts.tcl,$(FLOW_RESULTS)/4_cts.odb)
+
+route: cts
+	$(call stage,route,cts,flow/hold_sram.tcl,$(FLOW_RESULTS)/5_route.odb)
+
+final: route
+	$(call stage,final,route,,$(FLOW_RESULTS)/6_final.gds)
+
+flow: final
+
+.PHONY: run-technology run-synth run-floorplan run-place run-cts run-route run-final
+
+run-technology:
+	python3 scripts/derive_technology.py --out $(PLATFORM_DIR)
+
+run-synth:
+	$(synthesize)
+
+run-floorplan:
+	$(flow_floorplan)
+
+run-place:
+	$(flow_place)
+
+run-cts:
+	$(flow_cts)
+
+run-route:
+	$(flow_route)
+
+run-final:
+	$(flow_final)
+
+# Checks
+early: place
+	signoff run signoff/vieques_iommu.toml --early $(FLOW_RESULTS)/3_place.def
+
+eqcheck: synth
+	$(prove_equivalence)
+
+bench:
+	bash tb/run_bench.sh
+
+signoff: final
+	signoff run signoff/vieques_iommu.toml
+
+# Hand-off
+handoff: final
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/vieques_iommu.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/vieques_iommu.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/vieques_iommu.spef
+	cp $(FUNC_SDC) $(HANDOFF)/vieques_iommu_func.sdc
+	cp constraints/vieques_iommu_shift.sdc $(HANDOFF)/vieques_iommu_shift.sdc
+	$(handoff_views)

@@ -1,0 +1,110 @@
+# Vieques-IOMMU scan shift mode, in ps and fF
+
+# Before the clock tree the clocks are ideal. After it the flow sets
+# ::clock_tree_built and sources this file again, so that port budgets follow
+# the built tree.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+
+# Clocks
+# The tester shifts both domains at 100 MHz. Chains never mix the clocks, and
+# the domains stay asynchronous as in functional mode.
+set shift_period 10000
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name hclk -period $shift_period [get_ports hclk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Shift mode is defined by the enable, so it is held high throughout.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so they get 10% instead of 5%. The early
+# check derate is the one that scales hold, hence 1.10 there too.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+set_timing_derate -early -cell_check 1.10 $srams
+set_timing_derate -late -cell_check 1.10 $srams
+
+# Port budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set bus [at_mean_arrival hclk]
+set budget [expr {0.4 * $shift_period}]
+
+# Request, response and fault write channels
+set core_inputs [get_ports {req_valid* req_data* flt_ready}]
+set core_outputs [get_ports {req_ready* rsp_* flt_valid flt_data*}]
+set_input_delay {*}$core -max $budget $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max $budget $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# AHB-Lite slave
+set bus_inputs [get_ports {ahb_* hresetn} -filter "direction == input"]
+set ahb_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay {*}$bus -max $budget $bus_inputs
+set_input_delay {*}$bus -min 0 $bus_inputs
+set_output_delay {*}$bus -max $budget $ahb_outputs
+set_output_delay {*}$bus -min 0 $ahb_outputs
+
+# Scan ports
+# Each chain stays on one clock, so a scan port takes the clock of the
+# registers it feeds or ends at. A port that the chains do not reach yet is
+# left out.
+set hclk_registers [lmap cell [all_registers -clock hclk -cells] {get_full_name $cell}]
+set_input_delay {*}$core -max $budget [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to $port -startpoints_only -only_cells]
+  }
+  if {![llength $cells]} {
+    continue
+  }
+  set words $core
+  if {[get_full_name [lindex $cells 0]] in $hclk_registers} {
+    set words $bus
+  }
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$words -max $budget $port
+    set_input_delay {*}$words -min 0 $port
+  } else {
+    set_output_delay {*}$words -max $budget $port
+    set_output_delay {*}$words -min 0 $port
+  }
+}
+
+# Crossings between core_clk and hclk
+# Every crossing goes through a synchroniser or the token FIFO, so it gets no
+# hold check. The bound is the functional core_clk period, as in functional
+# mode, because the wires are the same.
+set crossing_bound 689.6
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# Core reset
+# core_rst_n is asynchronous and enters a two-flop synchroniser in each
+# domain, so it has no hold check and is bounded like the crossings.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

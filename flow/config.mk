@@ -1,0 +1,62 @@
+# Layout settings of vieques_iommu, by stage of the flow
+
+export DESIGN_NAME = vieques_iommu
+export PLATFORM = asap7
+export DESIGN_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export PLATFORM_DIR = $(abspath $(DESIGN_DIR)/../build/platform/asap7_7m)
+export NUM_CORES = 6
+
+# Hooks are named below only once their scripts exist, so that the stock
+# steps stand in for the missing ones.
+
+# Libraries
+# LVT comes first and gives the flops, taps and fill. RVT holds the clock
+# gates that the RTL instantiates and the ports' driving cell.
+export ASAP7_USE_VT = LVT SLVT RVT
+export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns its own list after this file is read, so ours is made
+# to win. As in synthesis, repair adds no RVT cell and no flop without a scan
+# twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R \
+  DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
+
+# Synthesis
+export SDC_FILE = $(DESIGN_DIR)/../constraints/vieques_iommu_func.sdc
+
+# Floorplan
+# The outline is a placeholder, 2:1 with the long edge south, until the RTL
+# is frozen and the measured area sets it.
+export DIE_AREA = 0 0 360 180
+export CORE_AREA = 2.16 2.16 357.84 177.84
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(wildcard $(DESIGN_DIR)/floorplan.tcl)
+export IO_CONSTRAINTS = $(wildcard $(DESIGN_DIR)/pins.tcl)
+export PRE_MACRO_PLACE_TCL = $(wildcard $(DESIGN_DIR)/scan_replace.tcl)
+export MACRO_PLACEMENT_TCL = $(wildcard $(DESIGN_DIR)/macro_placement.tcl)
+ifneq ($(wildcard $(DESIGN_DIR)/pdn.tcl),)
+export PDN_TCL = $(wildcard $(DESIGN_DIR)/pdn.tcl)
+endif
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(DESIGN_DIR)/scan_stitch.tcl)
+
+# Clock tree
+# Port budgets follow the built tree, so timing repair after the tree waits
+# for the constraints to be read again in post_cts.tcl, which finds them
+# under FUNC_SDC_FILE.
+export PRE_CTS_TCL = $(wildcard $(DESIGN_DIR)/cts.tcl)
+ifneq ($(wildcard $(DESIGN_DIR)/post_cts.tcl),)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(wildcard $(DESIGN_DIR)/post_cts.tcl)
+export FUNC_SDC_FILE = $(SDC_FILE)
+endif
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(wildcard $(DESIGN_DIR)/hold_sram.tcl)
