@@ -1,0 +1,92 @@
+# After the clock tree of vieques_iommu
+
+set block [ord::get_db_block]
+
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAMs on the register tree
+# Each SRAM gets a copy of the leaf buffer nearest to its clock pin, fed from
+# that leaf's own input and placed beside the pin, so that the macro is
+# clocked with the flops around it. Leaves are buffers of the tree that clock
+# flops and descend from the SRAM's old clock net through buffers alone,
+# never through a clock gate.
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set clocks_flops 0
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$pin getInst] getMaster] getName]]} {
+      set clocks_flops 1
+      break
+    }
+  }
+  if {!$clocks_flops} {
+    continue
+  }
+  set root $net
+  while {[set source [$root getFirstOutput]] ne "NULL"
+         && [regexp {^BUF} [[[$source getInst] getMaster] getName]]} {
+    set root [[[$source getInst] findITerm A] getNet]
+  }
+  lappend leaves [list [$driver getInst] [$root getName] {*}[centre [$driver getInst]]]
+}
+
+set gap [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
+set hung 0
+foreach entry $::sram_clock_pins {
+  lassign $entry pin old
+  lassign [centre $pin] x y
+  set best ""
+  set best_distance ""
+  foreach leaf $leaves {
+    lassign $leaf buffer root leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$root eq [$old getName] && ($best_distance eq "" || $distance < $best_distance)} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    $pin connect $old
+    continue
+  }
+  set name [[$pin getInst] getName]_clock
+  set copy [odb::dbInst_create $block [$best getMaster] $name]
+  set output [odb::dbNet_create $block $name]
+  set macro [[$pin getInst] getBBox]
+  if {$x > ([$macro xMin] + [$macro xMax]) / 2} {
+    set x [expr {[$macro xMax] + $gap}]
+  } else {
+    set x [expr {[$macro xMin] - $gap - [[$best getMaster] getWidth]}]
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$best findITerm A] getNet]
+  [$copy findITerm Y] connect $output
+  $pin connect $output
+  incr hung
+}
+utl::info FLW 601 "Hung $hung SRAMs on the register tree."
+
+# Constraints with the built tree
+# Port budgets count from the mean arrival at the port registers, which the
+# constraints read from the tree once ::clock_tree_built is set.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+estimate_parasitics -placement
+
+# SRAM hold
+# The delay cells go in ahead of the repair, which would otherwise mend the
+# SRAM inputs with chains of its own buffers.
+source [file join [file dirname [info script]] hold_sram.tcl]
+
+# Repair and legalise
+repair_timing_helper
+detailed_placement
+check_placement -verbose
