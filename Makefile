@@ -54,7 +54,7 @@ place: floorplan
 	$(call stage,place,floorplan,flow/scan_stitch.tcl,$(FLOW_RESULTS)/3_place.def)
 
 cts: place
-	$(call stage,cts,place,flow/cts.tcl flow/post_cts.tcl,$(FLOW_RESULTS)/4_cts.odb)
+	$(call stage,cts,place,flow/cts.tcl flow/post_cts.tcl flow/hold_sram.tcl,$(FLOW_RESULTS)/4_cts.odb)
 
 route: cts
 	$(call stage,route,cts,flow/hold_sram.tcl,$(FLOW_RESULTS)/5_route.odb)

@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
       set x [expr {[$box xMin] - int(1.0 * $dbu) - [$master getWidth]}]
     }
     set delay_cell [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $delay_cell setLocation $x $y
     $delay_cell setPlacementStatus PLACED
     $pin disconnect

@@ -58,7 +58,7 @@ foreach entry $::sram_clock_pins {
   }
   set name [[$pin getInst] getName]_clock
   set copy [odb::dbInst_create $block [$best getMaster] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   set macro [[$pin getInst] getBBox]
   if {$x > ([$macro xMin] + [$macro xMax]) / 2} {
     set x [expr {[$macro xMax] + $gap}]

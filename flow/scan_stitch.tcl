@@ -251,7 +251,7 @@ proc buffer_level {net pins cell level} {
     set group [lmap entry [lrange $keyed $first [expr {$first + 23}]] {lindex $entry 0}]
     set name scan_en_tree_${level}_[expr {$first / 24}]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     set sum_x 0
     set sum_y 0
     foreach pin $group {
