@@ -110,6 +110,33 @@ values.
      - scan chain outputs, driven low in the RTL and connected by the
        layout flow
 
+Pin order
+---------
+
+Every pin is on the south or the west edge. On the south edge the groups run
+from west to east in this order, and within a group the handshake bits come
+first and each bus runs LSB west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins, west to east
+   * - request slot 0
+     - ``req_valid[0]``, ``req_ready[0]``, ``req_data[0]`` to ``req_data[127]``
+   * - response slot 0
+     - ``rsp_valid[0]``, ``rsp_data[0]`` to ``rsp_data[31]``
+   * - fault write channel
+     - ``flt_valid``, ``flt_ready``, ``flt_data[0]`` to ``flt_data[191]``
+   * - response slot 1
+     - ``rsp_valid[1]``, ``rsp_data[32]`` to ``rsp_data[63]``
+   * - request slot 1
+     - ``req_valid[1]``, ``req_ready[1]``, ``req_data[128]`` to ``req_data[255]``
+
+South pins alternate between M3 and M5. The AHB-Lite port, both clocks, both
+resets and the scan ports are on the west edge. The layout flow writes the
+placed order, with each pin's position and layer, as a hand-off file.
+
 Request channel
 ---------------
 

@@ -40,12 +40,12 @@ PORTS = [
 ]
 WIDTH = {name: width for name, _, width in PORTS}
 
-# South edge groups, west to east, as in the specification's pin table. Each
-# lists its ports in port-table order with the bit range of its slot.
+# South edge groups, west to east, as in the interface's pin order. Each
+# lists its ports, handshake first, with the bit range of its slot.
 SOUTH_GROUPS = [
     ("request slot 0", [("req_valid", 0, 0), ("req_ready", 0, 0), ("req_data", 0, 127)]),
     ("response slot 0", [("rsp_valid", 0, 0), ("rsp_data", 0, 31)]),
-    ("fault write channel", [("flt_valid", 0, 0), ("flt_data", 0, 191), ("flt_ready", 0, 0)]),
+    ("fault write channel", [("flt_valid", 0, 0), ("flt_ready", 0, 0), ("flt_data", 0, 191)]),
     ("response slot 1", [("rsp_valid", 1, 1), ("rsp_data", 32, 63)]),
     ("request slot 1", [("req_valid", 1, 1), ("req_ready", 1, 1), ("req_data", 128, 255)]),
 ]
