@@ -1,10 +1,13 @@
 include = "signoff/vieques_iommu.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/asap7/vieques_iommu/base"
+
 [files]
-synth = "build/flow/results/asap7/vieques_iommu/base/1_2_yosys.v"
-def = "build/flow/results/asap7/vieques_iommu/base/6_final.def"
-gds = "build/flow/results/asap7/vieques_iommu/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # The seven-layer technology derived from the kit
 [platform]
