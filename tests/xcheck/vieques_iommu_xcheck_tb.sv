@@ -1,0 +1,166 @@
+// Four-state check: control outputs stay known after both resets, from an all-X start
+module vieques_iommu_xcheck_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n;
+  logic hresetn;
+  logic [1:0] req_valid;
+  logic [1:0] req_ready;
+  logic [255:0] req_data;
+  logic [1:0] rsp_valid;
+  logic [63:0] rsp_data;
+  logic flt_valid;
+  logic [191:0] flt_data;
+  logic flt_ready;
+  logic ahb_sel;
+  logic [31:0] ahb_addr;
+  logic [1:0] ahb_trans;
+  logic ahb_write;
+  logic [2:0] ahb_size;
+  logic [2:0] ahb_burst;
+  logic [3:0] ahb_prot;
+  logic [31:0] ahb_wdata;
+  logic ahb_ready;
+  logic ahb_readyout;
+  logic ahb_resp;
+  logic [31:0] ahb_rdata;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  vieques_iommu dut (.*);
+
+  assign ahb_ready = ahb_readyout;
+
+  real period_ns = 0.6896;
+  int errors = 0;
+  bit core_checked = 0;
+  bit ahb_checked = 0;
+  longint core_edges = 0;
+  longint ahb_edges = 0;
+  longint responses = 0;
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic bit [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic void report(string message);
+    errors++;
+    $error("%s", message);
+  endfunction
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = !core_clk;
+  end
+
+  initial begin
+    #(0.9);
+    forever #(1.25) hclk = !hclk;
+  end
+
+  // Core side: requests every cycle, data unknown when not valid
+  always @(posedge core_clk) begin
+    if (core_checked) begin
+      core_edges++;
+      if ($isunknown({req_ready, rsp_valid, flt_valid}))
+        report($sformatf("%t: req_ready %b rsp_valid %b flt_valid %b", $realtime, req_ready, rsp_valid, flt_valid));
+      if (flt_valid !== 1'b0) report($sformatf("%t: flt_valid while the block is disabled", $realtime));
+      for (int s = 0; s < 2; s++)
+        if (rsp_valid[s] === 1'b1) begin
+          responses++;
+          if ($isunknown(rsp_data[32*s+:32]) || rsp_data[32*s+8+:24] !== 24'h020000)
+            report($sformatf("%t: slot %0d response %h, expected a deny with cause 1", $realtime, s,
+                             rsp_data[32*s+:32]));
+        end
+    end
+    #(period_ns * 0.2);
+    if (core_rst_n === 1'b1) begin
+      for (int s = 0; s < 2; s++) begin
+        req_valid[s] = random_word() % 4 != 0;
+        req_data[128*s+:128] = req_valid[s] ? {random_word(), random_word(), random_word(), random_word()} : 'x;
+      end
+      flt_ready = random_word() % 3 != 0;
+    end
+  end
+
+  // AHB side: register reads and staging writes, no table loaded
+  int ahb_step = 0;
+  bit data_phase_write = 0;
+  always @(posedge hclk) begin
+    if (ahb_checked) begin
+      ahb_edges++;
+      if ($isunknown({ahb_readyout, ahb_resp}))
+        report($sformatf("%t: ahb_readyout %b ahb_resp %b", $realtime, ahb_readyout, ahb_resp));
+    end
+    #(0.5);
+    if (hresetn === 1'b1 && ahb_readyout === 1'b1) begin
+      data_phase_write = ahb_trans[1] && ahb_write;
+      ahb_step++;
+      ahb_sel = 1'b1;
+      ahb_trans = (ahb_step % 3 == 2) ? 2'b00 : 2'b10;
+      ahb_write = ahb_step % 5 == 1;
+      ahb_addr = ahb_write ? 32'h100 + 32'(4 * (ahb_step % 4)) : 32'(4 * (ahb_step % 6));
+      ahb_size = 3'd2;
+      ahb_burst = 3'd0;
+      ahb_prot = 4'd3;
+      ahb_wdata = data_phase_write ? random_word() : 'x;
+    end
+  end
+
+  initial begin
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    req_valid = 'x;
+    req_data = 'x;
+    flt_ready = 1'bx;
+    ahb_sel = 1'bx;
+    ahb_addr = 'x;
+    ahb_trans = 'x;
+    ahb_write = 1'bx;
+    ahb_size = 'x;
+    ahb_burst = 'x;
+    ahb_prot = 'x;
+    ahb_wdata = 'x;
+    scan_en = 1'b0;
+    scan_in = 'x;
+
+    // hclk reset for 4 cycles, released on an edge with the bus idle
+    repeat (4) @(posedge hclk);
+    #(0.5);
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_write = 1'b0;
+    ahb_addr = '0;
+    ahb_size = 3'd2;
+    ahb_burst = '0;
+    ahb_prot = '0;
+    hresetn = 1'b1;
+    @(posedge hclk);
+    ahb_checked = 1;
+
+    // Core reset held for 40 core cycles, at least 8 hclk cycles
+    repeat (40) @(posedge core_clk);
+    #(period_ns * 0.3);
+    req_valid = '0;
+    flt_ready = 1'b1;
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    core_checked = 1;
+
+    repeat (3000) @(posedge core_clk);
+    if (responses == 0) report("no response seen");
+    $display("core edges %0d, hclk edges %0d, responses %0d", core_edges, ahb_edges, responses);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
