@@ -108,3 +108,8 @@ define prove_equivalence
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
 endef
+
+# Unknown-value check after reset, in the four-state simulator
+define run_xcheck
+	bash tools/run_xcheck.sh
+endef
