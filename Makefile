@@ -12,7 +12,8 @@ HANDOFF = $(BUILD)/handoff
 
 include tools/flow.mk
 
-.PHONY: technology synth floorplan place cts route final flow early eqcheck bench signoff handoff
+.PHONY: technology synth floorplan place cts route final flow early eqcheck bench signoff handoff \
+  lanes1 xcheck checks picture test
 
 # Content hashes
 # A stage runs again only when the content of its inputs changes or its
@@ -97,8 +98,48 @@ eqcheck: synth
 bench:
 	bash tb/run_bench.sh
 
+lanes1:
+	bash tb/run_bench.sh --lanes1
+
+xcheck:
+	$(run_xcheck)
+
+# Own checks of the targets that sign-off does not measure
+CHECKS = $(BUILD)/checks
+
+checks: final
+	mkdir -p $(CHECKS)
+	DEF_FILE=$(FLOW_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.log
+	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def | tee $(CHECKS)/vt_share.log
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/check_gds_layers.py $(FLOW_RESULTS)/6_final.gds | tee $(CHECKS)/gds_layers.log
+	python3 scripts/check_pin_order.py $(FLOW_RESULTS)/6_final.def --order $(FLOW_RESULTS)/pin_order.csv \
+	  | tee $(CHECKS)/pin_order.log
+	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/scan | tee $(CHECKS)/scan.log
+	$(MAKE) --no-print-directory xcheck | tee $(CHECKS)/xcheck.log
+
+picture: final
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW_RESULTS)/6_final.def IMAGE=$(BUILD)/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
 signoff: final
 	signoff run signoff/vieques_iommu.toml
+	$(MAKE) --no-print-directory checks
+
+# Continuous integration
+# The function checks with mutants, the one-lane design, the flow at full
+# size, early sign-off on the placed design, the layout checks of sign-off
+# on the routed design (open items are listed in signoff/pending), the own
+# target checks and equivalence of the routed netlist with the RTL.
+test:
+	signoff run signoff/vieques_iommu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	$(MAKE) --no-print-directory lanes1
+	$(MAKE) --no-print-directory flow
+	signoff run signoff/vieques_iommu.toml --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff/ci_early
+	signoff run signoff/vieques_iommu.toml --only placement,macros,grid,routing,parasitics,slack,constrained,exceptions,sdc \
+	  --out $(BUILD)/signoff/ci_layout
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory eqcheck
 
 # Hand-off
 handoff: final
