@@ -175,7 +175,7 @@ interface*. The bench runs are named by their ``+test`` argument.
        alone keeps tail, phase, overflow flag, drop count and configured flag
        in flops, read back through ``QSEL``, ``QSTAT`` and ``QDROP``. Each
        record carries a phase bit. The router now reads two words for each
-       record and drains one record every two cycles at best.
+       record and drains one record every three cycles at best.
      - ``+test=faults``
 
 Cases settled without a finding: the completion queue bound in the 17-cycle

@@ -152,7 +152,7 @@ flags an overflow. Software reads these by writing ``QSEL``, polling
 token clears the overflow flag and the drop count, and it restarts the ring,
 so the guest zeroes the ring and resets ``h`` and ``p`` with it.
 
-The router drains at most one record every two ``core_clk`` cycles and waits
+The router drains at most one record every three ``core_clk`` cycles and waits
 while ``flt_ready`` is low. Records wait in the 128-record fault buffer
 meanwhile, and lookups never wait for them.
 

@@ -204,7 +204,9 @@ Latency is counted in ``core_clk`` edges from E0 to the edge that sets
 ``rsp_valid``. A bench that samples at rising edges therefore sees
 ``rsp_valid`` high one edge later. Without contention (no older request of the
 same slot still in flight) a request that is decided by the range cache
-answers at E6 and any other at E17. Under any load every response is set by
+answers at E6 and any other at E17. A request is decided by the range cache when a valid
+entry covers its key, whatever its outcome, so a request denied because the
+block is disabled answers at E6 if the cache covers it and at E17 otherwise. Under any load every response is set by
 E17. With ``LANES = 1`` the same holds for the lane's single stream, with both
 slots' requests in it.
 
@@ -486,6 +488,12 @@ are ignored.
    * - ``[122]``
      - valid
 
+Register bits that the map does not list read as 0, except that ``CTRL``
+returns the whole word last written. A write to ``INFO``, ``STATUS``,
+``QSTAT`` or ``QDROP`` gets ERROR. Writes to ``CTRL`` and ``COMMIT`` take one
+wait state before their response, because the decision to answer ERROR
+depends on the write data. Other transfers take none.
+
 A ``COMMIT`` with a table other than 1 to 5 or an index out of its range gets
 ERROR and sends nothing. A write to ``CTRL`` with a depth of 0 or above 11
 gets ERROR and changes nothing. The staging words keep their values after a
@@ -578,7 +586,11 @@ so that the core's two-flop reset synchroniser and fan-out tree and the
   router and its configured flags, and both sides of the token FIFO,
 - drops requests in flight without a response and drops fault records not yet
   written, so the root complex's transaction layer must be reset with it,
-- drops tokens that were committed but not yet written,
+- drops tokens that were committed but not yet written. A write that sends a
+  token and is still in its wait states when the core reset arrives may end
+  with OKAY or ERROR, and its token is lost either way,
+- clears every queue's tail, phase, overflow flag, drop count and configured
+  flag,
 - leaves the block disabled with a tree depth of 1. ``CTRL`` still reads its
   last written value until software writes it again,
 - holds ``req_ready`` low until up to 8 cycles after ``core_rst_n`` rises, and

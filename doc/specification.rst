@@ -362,8 +362,9 @@ single port of the queue-word macro. It combines them with the tail and phase
 that it keeps in flops, forms the entry address, tests for a full queue and
 sends the address and the record, with its phase bit, on the 192-bit write
 channel. When ``flt_ready`` is high the tail advances and the phase inverts on
-a wrap. The two word reads bound the router to one record every two cycles at
-best, 725 million records a second. Lookups never wait for faults.
+a wrap. The two word reads and the send take a cycle each, so the router
+drains one record every three cycles at best, 483 million records a second.
+Lookups never wait for faults.
 
 Software writes words 0 and 1 only, through queue configure and head update
 tokens, which use the same macro port. Tail, phase, overflow flag, drop count
