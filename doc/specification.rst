@@ -645,6 +645,34 @@ planned instance count. After that the count is read from the placed database
 after the clock tree and repair, as standard-cell instances without macros,
 tap cells and fill cells.
 
+The first synthesis of the full RTL (at the slow corner, registers kept by
+name) gave the counts below. Both include the macros and the 239 clock gates
+that the RTL instantiates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - registers
+     - macros
+     - cell and macro area (um2)
+   * - 1
+     - 40,578
+     - 13,623
+     - 23
+     - 19,768
+   * - 2
+     - 59,784
+     - 20,695
+     - 43
+     - 35,091
+
+The layout adds scan-ready repair, the clock tree and the hold delay cells.
+With ``LANES = 2`` the first routed run placed 82,652 standard-cell
+instances without taps and fill, against the planned 82,000, so ``LANES``
+stays at 2. One lane would come to about 56,000, a third fewer.
+
 Sign-off plan
 -------------
 
