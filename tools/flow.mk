@@ -66,6 +66,20 @@ define flow_route
 	$(FLOW_MAKE) $(call keep,4_cts.odb 4_cts.sdc) route
 endef
 
+# The router's database is kept as it was, so that the ECO always starts
+# from it and can be run again on its own.
+define flow_eco
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb
+	mkdir -p $(FLOW_WORK)/reports/asap7/vieques_iommu/base $(FLOW_WORK)/logs/asap7/vieques_iommu/base
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) \
+	  REPORTS_DIR=$(FLOW_WORK)/reports/asap7/vieques_iommu/base \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit -no_init flow/eco.tcl \
+	  > $(FLOW_WORK)/logs/asap7/vieques_iommu/base/5_4_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/logs/asap7/vieques_iommu/base/5_4_eco.log; exit 1; }
+	grep -E "^ECO:|worst slack" $(FLOW_WORK)/logs/asap7/vieques_iommu/base/5_4_eco.log
+endef
+
 define flow_final
 	$(FLOW_MAKE) clean_finish
 	$(FLOW_MAKE) $(call keep,5_route.odb 5_route.sdc) finish
