@@ -12,7 +12,7 @@ HANDOFF = $(BUILD)/handoff
 
 include tools/flow.mk
 
-.PHONY: technology synth floorplan place cts route final flow early eqcheck bench signoff handoff \
+.PHONY: technology synth floorplan place cts route eco final flow early eqcheck bench signoff handoff \
   lanes1 xcheck checks picture test
 
 # Content hashes
@@ -60,12 +60,20 @@ cts: place
 route: cts
 	$(call stage,route,cts,flow/hold_sram.tcl,$(FLOW_RESULTS)/5_route.odb)
 
-final: route
-	$(call stage,final,route,,$(FLOW_RESULTS)/6_final.gds)
+# The ECO mends what the repair after global routing leaves: slew and
+# capacitance misses on the routed database.
+ECO_THREADS = 6
+ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+eco: route
+	$(call stage,eco,route,flow/eco.tcl,$(FLOW_RESULTS)/5_route_base.odb)
+
+final: eco
+	$(call stage,final,eco,,$(FLOW_RESULTS)/6_final.gds)
 
 flow: final
 
-.PHONY: run-technology run-synth run-floorplan run-place run-cts run-route run-final
+.PHONY: run-technology run-synth run-floorplan run-place run-cts run-route run-eco run-final
 
 run-technology:
 	python3 scripts/derive_technology.py --out $(PLATFORM_DIR)
@@ -84,6 +92,9 @@ run-cts:
 
 run-route:
 	$(flow_route)
+
+run-eco:
+	$(flow_eco)
 
 run-final:
 	$(flow_final)
