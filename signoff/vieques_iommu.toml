@@ -51,16 +51,56 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Crossings
-# To be filled in once the RTL's synchroniser names are final. Each entry
-# names the first stage that a crossing enters, as the crossings check prints
-# it. The crossings known from the RTL so far:
-#   synchroniser  core_rst_n into u_reset_sync (core_clk) and into
-#                 u_token_fifo.u_core_ready_sync (hclk)
-#   synchroniser  u_token_fifo.u_wr_gray_sync (Gray write pointer to core_clk)
-#   synchroniser  u_token_fifo.u_rel_gray_sync (Gray release pointer to hclk)
-#   synchroniser  u_ahb_slave.u_snap_toggle_sync and
-#                 u_fault_router.u_snap_ack_sync (status snapshot handshake)
-#   qualified     u_token_fifo.g_entry[*].entry_q, read on core_clk behind
-#                 the write pointer's synchroniser
-#   reset         core_rst_n, with modes = ["func"], and an entry of its own
-#                 for shift
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.rst_sync_stage1_q", "u_token_fifo.u_core_ready_sync.stage1_q"]
+reason = "the core reset is asynchronous and enters each clock domain through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_token_fifo.wr_gray_q", "u_token_fifo.rel_gray_q"]
+reason = "Gray-coded write and release pointers of the token FIFO, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fault_router.snap_toggle_q", "u_ahb_slave.snap_prev_q"]
+reason = "toggle request and acknowledge of the queue status snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_token_fifo.g_entry[*].entry_q"]
+reason = "FIFO words, read on core_clk only after the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fault_router.snap_q"]
+to = ["u_ahb_slave.qdrop_q", "u_ahb_slave.qstat_q", "u_ahb_slave.rdata_q"]
+reason = "queue status snapshot, held until the synchronised toggle tells the table port to capture it"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot"]
+reason = "the table port ignores burst and protection attributes, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "NONSEQ and SEQ are served alike, and IDLE and BUSY alike, so only ahb_trans[1] is read"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "req_data[98]", "req_data[99]", "req_data[100]", "req_data[101]", "req_data[102]", "req_data[103]",
+  "req_data[104]", "req_data[105]", "req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]",
+  "req_data[110]", "req_data[111]", "req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]",
+  "req_data[116]", "req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]",
+  "req_data[122]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]",
+  "req_data[226]", "req_data[227]", "req_data[228]", "req_data[229]", "req_data[230]", "req_data[231]",
+  "req_data[232]", "req_data[233]", "req_data[234]", "req_data[235]", "req_data[236]", "req_data[237]",
+  "req_data[238]", "req_data[239]", "req_data[240]", "req_data[241]", "req_data[242]", "req_data[243]",
+  "req_data[244]", "req_data[245]", "req_data[246]", "req_data[247]", "req_data[248]", "req_data[249]",
+  "req_data[250]", "req_data[251]", "req_data[252]", "req_data[253]", "req_data[254]", "req_data[255]",
+]
+reason = "bits 127:98 of each request slot are reserved and ignored, as the interface specifies"
