@@ -120,7 +120,7 @@ CHECKS = $(BUILD)/checks
 
 checks: final
 	mkdir -p $(CHECKS)
-	DEF_FILE=$(FLOW_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
+	DEF_FILE=$(FLOW_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk UTILIZATION_TARGET=62 \
 	  openroad -no_init -exit scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.log
 	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def | tee $(CHECKS)/vt_share.log
 	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/check_gds_layers.py $(FLOW_RESULTS)/6_final.gds | tee $(CHECKS)/gds_layers.log

@@ -29,10 +29,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_
 export SDC_FILE = $(DESIGN_DIR)/../constraints/vieques_iommu_func.sdc
 
 # Floorplan
-# The outline is a placeholder, 2:1 with the long edge south, until the RTL
-# is frozen and the measured area sets it.
-export DIE_AREA = 0 0 360 180
-export CORE_AREA = 2.16 2.16 357.84 177.84
+# The outline is 2:1 with the long edge south, sized at RTL freeze for 62%
+# utilization from the routed area of the frozen RTL (39,031 um2 of cells,
+# taps and macros): a core of 356.94 x 176.31 um, 653 rows, inside a ring of
+# 2.16 um (8 rows).
+export DIE_AREA = 0 0 361.26 180.63
+export CORE_AREA = 2.16 2.16 359.10 178.47
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(wildcard $(DESIGN_DIR)/floorplan.tcl)
 export IO_CONSTRAINTS = $(wildcard $(DESIGN_DIR)/pins.tcl)
