@@ -158,6 +158,7 @@ handoff: final
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/vieques_iommu.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/vieques_iommu.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/vieques_iommu.spef
+	cp $(FLOW_RESULTS)/pin_order.csv $(HANDOFF)/vieques_iommu_pin_order.csv
 	cp $(FUNC_SDC) $(HANDOFF)/vieques_iommu_func.sdc
 	cp constraints/vieques_iommu_shift.sdc $(HANDOFF)/vieques_iommu_shift.sdc
 	$(handoff_views)

@@ -669,9 +669,10 @@ that the RTL instantiates.
      - 35,091
 
 The layout adds scan-ready repair, the clock tree and the hold delay cells.
-With ``LANES = 2`` the first routed run placed 82,652 standard-cell
-instances without taps and fill, against the planned 82,000, so ``LANES``
-stays at 2. One lane would come to about 56,000, a third fewer.
+With ``LANES = 2`` the routed runs placed 75,000 to 83,000 standard-cell
+instances without taps, fill and decap cells (runs r1 to r3 in ``runs/``),
+against the planned 82,000, so ``LANES`` stays at 2. One lane would come to
+about two thirds of that.
 
 Sign-off plan
 -------------
