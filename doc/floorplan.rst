@@ -12,20 +12,19 @@ so the same scripts serve the outline that is set at RTL freeze.
 Outline
 -------
 
-The first outline is 360 by 180 um. The core keeps 2.16 um (eight rows) from
-each die edge, which gives 650 rows of 6,586 sites from (2.16, 2.16) to
-(357.804, 177.66).
+The die is 361.26 by 180.63 um, set at RTL freeze so that the routed cells,
+taps and macros fill 62% of the core. The core keeps 2.16 um (eight rows)
+from each die edge, which gives 653 rows of 6,610 sites from (2.16, 2.16) to
+(359.10, 178.47), 62,932 um2 in all.
 
-At RTL freeze the die is set so that the placed area after scan, clock tree
-and repair fills 62% of the core. With the current netlist the routed block
-holds 13,848 um2 of cells and taps and 25,722 um2 of macros, 39,570 um2 in
-all. At 62% that needs a core of 63,820 um2. With the 2.16 um margins and
-the 2:1 die that is a die of 363.8 by 181.9 um around a core of 359.5 by
-177.6 um. The cell area includes about 12,000 hold buffers and 2,400 SRAM
-delay cells. Before the repair after the tree, 3,304 scan links, 2,477 other
-register inputs and 2,303 SRAM inputs miss the flow's hold margin of 15 ps at
-FF, against 169, 287 and 2,004 at no margin, so the outline should be measured
-again once that margin is settled.
+The area behind that figure comes from the second routed run, on the frozen
+RTL at the first outline of 360 by 180 um: 13,309 um2 of cells and taps and
+25,722 um2 of macros, 39,031 um2 in all, which needs a core of 62,953 um2 at
+62%. With the 2.16 um margins and the 2:1 die the outline above is the
+nearest on the site and row grid. The cell area includes the hold buffers
+that repair adds with the flow's hold margin of 15 ps at FF, and one delay
+cell on each SRAM input that misses hold. The run at this outline (r3)
+measured 62.2%.
 
 Lanes and spines
 ----------------

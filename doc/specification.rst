@@ -475,19 +475,26 @@ clock tree and repair.
    :header-rows: 1
 
    * - item
-     - um2
+     - planned (um2)
+     - measured at RTL freeze (um2)
    * - macros
      - 25,722
-   * - standard cells, with scan flops and 1,000 to 3,000 hold delay cells
+     - 25,722
+   * - standard cells and taps, with scan flops and hold delay cells
      - 10,000 to 11,000
+     - 13,309
    * - placed area
      - 35,700 to 36,700
+     - 39,031
    * - core at 62%
      - 57,600 to 59,200
+     - 62,953
 
-At 2:1 that is between 340 by 170 um and 344 by 172 um. Until RTL freeze the
-outline is 360 by 180 um, which puts the same area at 55% to 57% and leaves
-room for the scan swap (0.36 against 0.29 um2 a flop).
+The plan put the outline between 340 by 170 um and 344 by 172 um. The
+measured area is larger, mostly because of hold repair at FF, and the frozen
+outline is 361.26 by 180.63 um (a core of 356.94 by 176.31 um). The
+measurement and the grid steps are in *Vieques-IOMMU floorplan*, section
+Outline.
 
 Pins
 ~~~~
@@ -673,6 +680,15 @@ With ``LANES = 2`` the routed runs placed 75,000 to 83,000 standard-cell
 instances without taps, fill and decap cells (runs r1 to r3 in ``runs/``),
 against the planned 82,000, so ``LANES`` stays at 2. One lane would come to
 about two thirds of that.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``888eaf2``, the last change under ``rtl/`` and
+``models/``. At that point the testbench reached the coverage bar (90% of
+lines and branches), and the outline was set to 62% utilization from the
+measured area. A later change of the RTL needs a reason from a report, a
+review or a failing test, and is recorded with it.
 
 Sign-off plan
 -------------
