@@ -138,17 +138,17 @@ signoff: final
 	$(MAKE) --no-print-directory checks
 
 # Continuous integration
-# The function checks with mutants, the one-lane design, the flow at full
+# The function checks with coverage and mutants, the one-lane design, the flow at full
 # size, early sign-off on the placed design, the layout checks of sign-off
 # on the routed design (open items are listed in signoff/pending), the own
 # target checks and equivalence of the routed netlist with the RTL.
 test:
-	signoff run signoff/vieques_iommu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	signoff run signoff/vieques_iommu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory lanes1
 	$(MAKE) --no-print-directory flow
-	signoff run signoff/vieques_iommu.toml --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff/ci_early
+	signoff run signoff/vieques_iommu.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
 	signoff run signoff/vieques_iommu.toml --only placement,macros,grid,routing,parasitics,slack,constrained,exceptions,sdc \
-	  --out $(BUILD)/signoff/ci_layout
+	  -j 8 --out $(BUILD)/signoff/ci_layout
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory eqcheck
 

@@ -10,7 +10,7 @@ foreach lef [lsort [glob $platform/lef/asap7sc7p5t_*.lef $platform/lef/fakeram*.
 read_def $::env(DEF)
 
 # Cells, macros and the top straps, with signal wires hidden
-save_image -resolution 0.25 \
+save_image -resolution 0.5 \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   $::env(IMAGE)
