@@ -236,6 +236,8 @@ module vq_bench
   bit [1:0] ready_mid = 0;
   bit [1:0] response_mid = 0;
   bit fault_mid = 0;
+  logic [63:0] response_data_mid = 0;
+  logic [191:0] fault_data_mid = 0;
   bit mid_valid = 0;
 
   function automatic void enter_core_reset();
@@ -423,6 +425,12 @@ module vq_bench
       if (mid_valid && reset_level && (ready !== ready_mid || response_valid !== response_mid ||
                                        fault_valid !== fault_mid))
         fail($sformatf("cycle %0d: a register output changed between clock edges", core_cycle));
+      if (mid_valid && reset_level && rsp_data !== response_data_mid)
+        fail($sformatf("cycle %0d: rsp_data changed from %h to %h between clock edges", core_cycle,
+                       response_data_mid, rsp_data));
+      if (mid_valid && reset_level && flt_data !== fault_data_mid)
+        fail($sformatf("cycle %0d: flt_data changed from %h to %h between clock edges", core_cycle,
+                       fault_data_mid, flt_data));
     end
 
     // Responses
@@ -575,6 +583,8 @@ module vq_bench
       ready_mid = req_ready;
       response_mid = rsp_valid;
       fault_mid = flt_valid;
+      response_data_mid = rsp_data;
+      fault_data_mid = flt_data;
       mid_valid = core_rst_n === 1'b1 && core_phase == CORE_RUNNING;
     end
   end
@@ -1117,6 +1127,11 @@ module vq_bench
     router.check_snapshot(q, qstat, qdrop);
   endtask
 
+  // QSTAT and QDROP of all 64 queues
+  task automatic check_all_queues();
+    for (int q = 0; q < 64; q++) check_queue(q);
+  endtask
+
   //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
@@ -1484,7 +1499,7 @@ module vq_bench
     $display("FIGURE lookups_per_lane_kcycle %0.1f", rate);
     stop_traffic();
     drain_faults();
-    check_queue(10);
+    check_all_queues();
   endtask
 
   task automatic test_latency();
@@ -1516,7 +1531,7 @@ module vq_bench
     $display("FIGURE hit_latency_cycles %0d", hit_latency_worst);
     $display("FIGURE miss_latency_cycles %0d", miss_latency_worst);
     drain_faults();
-    check_queue(4);
+    check_all_queues();
   endtask
 
   task automatic test_order();
@@ -1566,7 +1581,7 @@ module vq_bench
     traffic_mode = TRAFFIC_FULL;
     core_cycles(3000);
     drain_faults();
-    check_queue(7);
+    check_all_queues();
   endtask
 
   // Register reads, then disabled lookups while every table is loaded
@@ -1612,7 +1627,7 @@ module vq_bench
     traffic_percent = 40;
     core_cycles(1500);
     drain_faults();
-    check_queue(3);
+    check_all_queues();
   endtask
 
   task automatic outcome_probes(int depth);
@@ -1664,15 +1679,17 @@ module vq_bench
       end
     end
 
-    // Cache entries at both ends, with reads and writes
+    // Cache entries at both ends and just outside, with reads and writes, from a valid context
     for (int i = 0; i < 16; i++) begin
       foreach (contexts_in_use[k]) begin
         word = image_context[contexts_in_use[k]];
-        if (word[4:1] != image_cache[i].view || word[16:5] != image_cache[i].domain) continue;
+        if (!word[0] || word[4:1] != image_cache[i].view || word[16:5] != image_cache[i].domain) continue;
         probes.push_back(probe(contexts_in_use[k], image_cache[i].base, 0));
         probes.push_back(probe(contexts_in_use[k], image_cache[i].base, 1));
         probes.push_back(probe(contexts_in_use[k], image_cache[i].limit, 1));
+        probes.push_back(probe(contexts_in_use[k], image_cache[i].limit, 0));
         probes.push_back(probe(contexts_in_use[k], image_cache[i].limit + 1, 0));
+        probes.push_back(probe(contexts_in_use[k], image_cache[i].base - 1, 1));
         break;
       end
     end
@@ -1746,7 +1763,7 @@ module vq_bench
     end
     collect_regions();
     drain_faults();
-    check_queue(12);
+    check_all_queues();
   endtask
 
   // Tables rewritten while both slots look up the same ranges every cycle
@@ -1815,7 +1832,7 @@ module vq_bench
     wait_tables();
     core_cycles(200);
     drain_faults();
-    check_queue(20);
+    check_all_queues();
   endtask
 
   task automatic deny_burst(int count, int spacing);
@@ -1839,6 +1856,29 @@ module vq_bench
       word[22:17] = test_rng.chance(percent_other) ? 6'(other_queue) : 6'(q);
       word[23] = 1;
       set_context(contexts_in_use[k], word);
+    end
+    wait_tables();
+  endtask
+
+  // One context for each queue, with fault records, from the contexts in use and new ones
+  task automatic spread_contexts();
+    int index;
+    bit [31:0] word;
+    pair_t pair;
+    for (int q = 0; q < 64; q++) begin
+      if (q < contexts_in_use.size()) begin
+        index = contexts_in_use[q];
+        word = image_context[index];
+      end else begin
+        index = test_rng.below(512);
+        while (image_context_set[index]) index = (index + 1) % 512;
+        pair = pairs[test_rng.below(pairs.size())];
+        word = pack_context(!test_rng.chance(8), pair.view, pair.domain, 0, 1);
+        contexts_in_use.push_back(index);
+      end
+      word[22:17] = 6'(q);
+      word[23] = 1;
+      set_context(index, word);
     end
     wait_tables();
   endtask
@@ -1938,9 +1978,45 @@ module vq_bench
     check_queue(3);
     check_queue(7);
     check_queue(9);
-    $display("fault records: made %0d, written %0d, dropped %0d", router.made_count[3] + router.made_count[7] +
-             router.made_count[9], router.written_count[3] + router.written_count[7] + router.written_count[9],
-             router.dropped_count[3] + router.dropped_count[7] + router.dropped_count[9]);
+
+    // Flood into all 64 queues, some of them configured, each at a different base
+    spread_contexts();
+    for (int q = 0; q < 64; q++)
+      if (!router.configured[q] && test_rng.chance(40))
+        configure_queue(q, test_rng.next(), 1 + test_rng.below(6));
+    wait_tables();
+    traffic_mode = TRAFFIC_FULL;
+    for (int step = 0; step < 12; step++) begin
+      core_cycles(50);
+      // head updates make the router reread the words of records in flight
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        int q;
+        q = test_rng.below(64);
+        if (!router.configured[q] || router.words[q].size == 0) continue;
+        words = router.words[q];
+        words.head = 16'(test_rng.below(1 << words.size));
+        set_queue(q, words, 0);
+        break;
+      end
+    end
+    traffic_mode = TRAFFIC_OFF;
+    drain_faults();
+    wait_tables();
+    check_all_queues();
+    begin
+      int unsigned made;
+      int unsigned written;
+      int unsigned dropped;
+      made = 0;
+      written = 0;
+      dropped = 0;
+      for (int q = 0; q < 64; q++) begin
+        made += router.made_count[q];
+        written += router.written_count[q];
+        dropped += router.dropped_count[q];
+      end
+      $display("fault records: made %0d, written %0d, dropped %0d", made, written, dropped);
+    end
   endtask
 
   // Register map, ERROR cases, IDLE and BUSY, wait states and busy
@@ -2119,7 +2195,7 @@ module vq_bench
     wait_tables();
     core_cycles(500);
     drain_faults();
-    check_queue(5);
+    check_all_queues();
     $display("AHB transfers %0d, ERROR responses %0d, wait states %0d", transfers_done, errors_seen,
              wait_states_seen);
   endtask
@@ -2148,6 +2224,24 @@ module vq_bench
     end
     wait_core_ready();
     read_register(ADDRESS_CTRL, value, error);
+  endtask
+
+  // Requests at both ends of the ranges that the flop levels held, from both slots
+  task automatic flop_probes();
+    bit [31:0] word;
+    for (int node = 1; node < 32; node++) begin
+      if (!image_key[node][60]) continue;
+      foreach (contexts_in_use[k]) begin
+        word = image_context[contexts_in_use[k]];
+        if (!word[0] || word[4:1] != image_key[node][59:56] || word[16:5] != image_key[node][55:44]) continue;
+        for (int s = 0; s < 2; s++) begin
+          script[s].push_back(probe(contexts_in_use[k], image_key[node][43:0], s));
+          script[s].push_back(probe(contexts_in_use[k], image_descriptor[node][43:0], !s));
+        end
+        break;
+      end
+    end
+    wait_responses();
   endtask
 
   task automatic test_resets();
@@ -2202,6 +2296,28 @@ module vq_bench
     traffic_mode = TRAFFIC_FULL;
     reload_after_core_reset();
     core_cycles(300);
+
+    // Flop levels written, then a core reset and no node written after it. The reset must
+    // clear levels 0 to 4, so every lookup that misses the empty cache is denied.
+    stop_traffic();
+    for (int node = 1; node < 32; node++) set_node(node, image_key[node], image_descriptor[node]);
+    wait_tables();
+    core_reset_pulse();
+    wait_core_ready();
+    for (int depth = 1; depth <= 5; depth++) begin
+      set_control(1, depth);
+      wait_tables();
+      flop_probes();
+    end
+    set_control(1, 8);
+    wait_tables();
+    flop_probes();
+    aim_at_levels(5);
+    traffic_mode = TRAFFIC_FULL;
+    core_cycles(300);
+    reload_after_core_reset();
+    collect_regions();
+    core_cycles(200);
 
     // hclk reset alone in mid-traffic, with a token write in the first cycle after it
     hclk_reset(HRESET_CYCLES, 1, ADDRESS_COMMIT, {4'd0, 12'd0, 12'd0, 4'd2});
@@ -2302,7 +2418,7 @@ module vq_bench
       core_cycles(300);
     end
     drain_faults();
-    check_queue(14);
+    check_all_queues();
   endtask
 
   //--------------------------------------------------------------------------

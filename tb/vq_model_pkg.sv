@@ -476,13 +476,18 @@ package vq_model_pkg;
       end
     endfunction
 
+    // Core reset clears the tail, phase, flags and drop count of every queue, not its words
     function void core_reset();
       for (int lane = 0; lane < 2; lane++) lane_records[lane].delete();
       for (int q = 0; q < 64; q++) begin
         if (pending[q].size() != 0) words_known[q] = 0;
         pending[q].delete();
         configured[q] = 0;
-        state_known[q] = 0;
+        tail[q] = 0;
+        phase[q] = 0;
+        overflow[q] = 0;
+        drops[q] = 0;
+        state_known[q] = 1;
       end
     endfunction
 
@@ -619,21 +624,11 @@ package vq_model_pkg;
       end
     endfunction
 
-    // Compares a QSTAT and QDROP snapshot, and learns the state that a core reset left unknown
+    // Compares a QSTAT and QDROP snapshot with the model
     function void check_snapshot(int q, bit [31:0] qstat, bit [31:0] qdrop);
       bit [31:0] expected_stat;
-      if (qstat[18] !== configured[q])
-        report_error($sformatf("queue %0d: QSTAT configured %0d, expected %0d", q, qstat[18], configured[q]));
-      if (qstat[31:19] !== 0 || qdrop[31:16] !== 0)
-        report_error($sformatf("queue %0d: reserved bits set, QSTAT %h QDROP %h", q, qstat, qdrop));
       if (!state_known[q]) begin
-        if (!$isunknown(qstat) && !$isunknown(qdrop)) begin
-          tail[q] = qstat[15:0];
-          phase[q] = qstat[16];
-          overflow[q] = qstat[17];
-          drops[q] = qdrop[15:0];
-          state_known[q] = 1;
-        end
+        report_error($sformatf("queue %0d: snapshot taken before the first core reset", q));
         return;
       end
       expected_stat = {13'd0, configured[q], overflow[q], phase[q], tail[q]};
