@@ -133,8 +133,11 @@ picture: final
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW_RESULTS)/6_final.def IMAGE=$(BUILD)/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
+
 signoff: final
-	signoff run signoff/vieques_iommu.toml
+	signoff run signoff/vieques_iommu.toml -j 10 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks
 
 # Continuous integration

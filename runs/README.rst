@@ -1,0 +1,54 @@
+Layout runs
+===========
+
+Each row is a run of the whole flow on the full-size design, judged by the
+sign-off command. Slack is the sign-off's, with extracted parasitics, at the
+worst corner of either mode. Overflow is the global router's final count of overflowing gcell edges, which detailed routing then cleared, and DRC counts
+the router's violations and the KLayout deck's markers beyond a stock
+block's. Area is the placed standard-cell area without taps, fill and
+decap cells; the 43 macros add 25,722 um2. Each run that decided something
+has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline (um)
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r1
+     - 360 x 180
+     - GDS, sign-off without function checks
+     - +14.0
+     - 0
+     - -3.6
+     - 12
+     - 0
+     - 13,624
+     - ``r1_first_routed.rst``
+   * - r2
+     - 360 x 180
+     - GDS, sign-off without coverage and mutants
+     - +13.8
+     - 0
+     - +5.6
+     - log not kept
+     - 0
+     - 13,001
+     - ``r2_clean_netlist.rst``
+   * - r3
+     - 361.26 x 180.63
+     - GDS, ECO, sign-off without mutants
+     - +13.1
+     - 0
+     - +8.6
+     - 49
+     - 0
+     - 13,098
+     - ``r3_frozen_outline.rst``
