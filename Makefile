@@ -12,7 +12,7 @@ HANDOFF = $(BUILD)/handoff
 
 include tools/flow.mk
 
-.PHONY: technology synth floorplan place cts route eco final flow early eqcheck bench signoff handoff \
+.PHONY: technology synth floorplan place cts route eco final flow early equivalence bench signoff handoff \
   lanes1 xcheck checks picture test
 
 # Content hashes
@@ -103,7 +103,7 @@ run-final:
 early: place
 	signoff run signoff/vieques_iommu.toml --early $(FLOW_RESULTS)/3_place.def
 
-eqcheck: synth
+equivalence: synth
 	$(prove_equivalence)
 
 bench:
@@ -153,7 +153,7 @@ test:
 	signoff run signoff/vieques_iommu.toml --only placement,macros,grid,routing,parasitics,slack,constrained,exceptions,sdc \
 	  -j 8 --out $(BUILD)/signoff/ci_layout
 	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 
 # Hand-off
 handoff: final
