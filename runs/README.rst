@@ -52,3 +52,13 @@ has a record beside this table.
      - 0
      - 13,098
      - ``r3_frozen_outline.rst``
+   * - r4
+     - 361.26 x 180.63
+     - GDS, whole sign-off from a clean checkout: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +8.6
+     - 49
+     - 0
+     - 13,098
+     - ``r4_clean_signoff.rst``
