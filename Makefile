@@ -13,7 +13,7 @@ HANDOFF = $(BUILD)/handoff
 include tools/flow.mk
 
 .PHONY: technology synth floorplan place cts route eco final flow early equivalence bench signoff handoff \
-  lanes1 xcheck checks picture test
+  lanes1 xcheck checks picture
 
 # Content hashes
 # A stage runs again only when the content of its inputs changes or its
@@ -141,19 +141,26 @@ signoff: final
 	$(MAKE) --no-print-directory checks
 
 # Continuous integration
-# The function checks with coverage and mutants, the one-lane design, the flow at full
-# size, early sign-off on the placed design, the layout checks of sign-off
-# on the routed design (open items are listed in signoff/pending), the own
-# target checks and equivalence of the routed netlist with the RTL.
-test:
+# The function checks with coverage and mutants, the one-lane design, the
+# flow at full size, early sign-off on the placed design, the layout checks
+# of sign-off on the routed design (open items would be listed in
+# signoff/pending), the own target checks and equivalence of the routed
+# netlist with the RTL. .ci/run calls the steps one by one and counts them.
+TEST_STEPS = test-function lanes1 flow test-early test-layout checks equivalence
+
+.PHONY: test test-function test-early test-layout
+
+test: $(TEST_STEPS)
+
+test-function:
 	signoff run signoff/vieques_iommu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
-	$(MAKE) --no-print-directory lanes1
-	$(MAKE) --no-print-directory flow
+
+test-early: place
 	signoff run signoff/vieques_iommu.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
+
+test-layout: final
 	signoff run signoff/vieques_iommu.toml --only placement,macros,grid,routing,parasitics,slack,constrained,exceptions,sdc \
 	  -j 8 --out $(BUILD)/signoff/ci_layout
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory equivalence
 
 # Hand-off
 handoff: final
