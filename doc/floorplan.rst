@@ -289,8 +289,11 @@ The ranges come from moving the straps against the same placement, since the
 worst points sit at the clock buffers. The grid in use is the last row. It
 keeps the drop under two thirds of the 3% limit, which leaves room for the
 activity of the real workload and for the lower supply at SS. The figures rest
-on typical-only SRAM views and an assumed activity, so they are estimates
-until sign-off measures the drop.
+on typical-only SRAM views and an assumed activity, so they are estimates.
+Sign-off then measured the drop at the workload's own activity (268 mW at TT,
+with the specified macro powers added): 1.96% on VDD, worst at a level-6
+macro of lane 1, and 1.88% on VSS, worst at the fault buffer (runs r3 and
+r4).
 
 Clock tree
 ----------
@@ -314,7 +317,10 @@ alone, so no SRAM hangs behind a clock gate.
 On the current netlist the tree reaches the flops of ``core_clk`` in 333 to
 353 ps and those of ``hclk`` in 221 to 229 ps at SS, with slews of 59 ps at
 most at the registers. The port registers of each interface arrive within
-8 ps of their mean, against the 30 ps allowed.
+8 ps of their mean, against the 30 ps allowed. Sign-off, with extracted
+parasitics, measured a mean arrival of 313 ps at SS, 22.5 ps between the
+latest ``core_clk`` port register and that mean, and 33 ps of clock slew at
+TT (runs r3 and r4).
 
 Each SRAM input that misses the flow's hold margin after the tree gets one
 delay cell (HB1 to HB4, chosen by the miss) right at its pin, ahead of the
