@@ -154,7 +154,8 @@ interface*. The bench runs are named by their ``+test`` argument.
        invalid. An invalid node compares above all keys. Software writes
        each SRAM node of the levels in use, as invalid where it holds no
        range.
-     - ``+test=outcome`` and ``+test=early``
+     - ``+test=outcome`` (cache-only tables, partly filled trees),
+       ``+test=early`` and ``+test=resets`` (flop nodes after a core reset)
    * - S2
      - A commit that revokes a grant is answered OKAY and ``hresetn`` falls
        0.2 ns later. The reset and the new write pointer pass their
