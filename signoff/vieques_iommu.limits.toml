@@ -89,3 +89,10 @@ max = 24
 [[goal]]
 figure = "bench_lookups_per_lane_kcycle"
 min = 990
+
+# Outline set at RTL freeze: 361.26 x 180.63 um (2:1, long edge south) for
+# 62% utilization of the core by cells, taps and macros.
+[[goal]]
+figure = "die_area_um2"
+min = 65250
+max = 65260
