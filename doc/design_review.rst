@@ -4,9 +4,10 @@ Vieques-IOMMU design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show. Findings R1 to R14 come from that review.
-The changes that followed were reviewed again in the same way, which gave S1
-to S3. The fixes are part of *Vieques-IOMMU specification* and *Vieques-IOMMU
-interface*. The bench runs are named by their ``+test`` argument.
+Once those findings were fixed, the plan and the requirements were read
+through again against the changed design, which gave S1 to S3. The fixes are part of *Vieques-IOMMU
+specification* and *Vieques-IOMMU interface*. The bench runs are named by
+their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
