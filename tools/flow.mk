@@ -127,3 +127,10 @@ endef
 define run_xcheck
 	bash tools/run_xcheck.sh
 endef
+
+# Global-route overflow
+# Any overflow left by a global_route call of the route stage fails, unless
+# signoff/pending lists it.
+define check_overflow
+	python3 tools/check_overflow.py $(FLOW_WORK)/logs/asap7/vieques_iommu/base/5_1_grt.log --pending signoff/pending
+endef
