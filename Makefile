@@ -52,7 +52,7 @@ floorplan: synth
 	$(call stage,floorplan,synth,flow/config.mk tools/flow.mk $(FLOOR_HOOKS),$(FLOW_RESULTS)/2_floorplan.odb)
 
 place: floorplan
-	$(call stage,place,floorplan,flow/scan_stitch.tcl,$(FLOW_RESULTS)/3_place.def)
+	$(call stage,place,floorplan,flow/post_global_place.tcl flow/scan_stitch.tcl,$(FLOW_RESULTS)/3_place.def)
 
 cts: place
 	$(call stage,cts,place,flow/cts.tcl flow/post_cts.tcl flow/hold_sram.tcl,$(FLOW_RESULTS)/4_cts.odb)
@@ -115,23 +115,67 @@ lanes1:
 xcheck:
 	$(run_xcheck)
 
+# Technology check
+# It reads the platform as built and never remakes it, so that a damaged
+# file is judged instead of being derived again.
+.PHONY: check-technology
+
+check-technology:
+	python3 scripts/check_technology.py --kit $(FLOW_HOME)/platforms/asap7 --platform $(PLATFORM_DIR)
+
 # Own checks of the targets that sign-off does not measure
 CHECKS = $(BUILD)/checks
 
+# Each check reads the layout as it was built and never starts the flow, so
+# that a planted fault is judged as it stands. checks runs every one of them
+# after the flow, and fails if any failed.
+OWN_CHECKS = check-floorplan check-vt check-layers check-pins check-scan check-xcheck
+
+.PHONY: $(OWN_CHECKS) congestion-picture
+
 checks: final
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+check-floorplan:
 	mkdir -p $(CHECKS)
 	DEF_FILE=$(FLOW_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk UTILIZATION_TARGET=62 \
-	  openroad -no_init -exit scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.log
+	  openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.log
+
+check-vt:
+	mkdir -p $(CHECKS)
 	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def | tee $(CHECKS)/vt_share.log
+
+check-layers:
+	mkdir -p $(CHECKS)
 	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/check_gds_layers.py $(FLOW_RESULTS)/6_final.gds | tee $(CHECKS)/gds_layers.log
+
+check-pins:
+	mkdir -p $(CHECKS)
 	python3 scripts/check_pin_order.py $(FLOW_RESULTS)/6_final.def --order $(FLOW_RESULTS)/pin_order.csv \
 	  | tee $(CHECKS)/pin_order.log
+
+check-scan:
+	mkdir -p $(CHECKS)
 	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/scan | tee $(CHECKS)/scan.log
+
+check-xcheck:
+	mkdir -p $(CHECKS)
 	$(MAKE) --no-print-directory xcheck | tee $(CHECKS)/xcheck.log
 
+# Pictures for the documents
+# The layout shows the standard cells of each unit in a colour of their own,
+# and the congestion map the global router's demand on M5 to M7 against the
+# tracks that the straps leave.
 picture: final
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW_RESULTS)/6_final.def IMAGE=$(BUILD)/layout.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW_RESULTS)/6_final.def IMAGE=doc/layout.png IMAGE_SMALL=doc/layout_small.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads 4 -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+	grep -A7 "logic cells" $(BUILD)/picture.log
+
+congestion-picture: final
+	python3 scripts/congestion_picture.py --def $(FLOW_RESULTS)/6_final.def --guide $(FLOW_RESULTS)/route.guide \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --macro-lef '$(PLATFORM_DIR)/lef/fakeram*.lef' \
+	  --out doc/congestion.png
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
@@ -146,9 +190,11 @@ signoff: final
 # of sign-off on the routed design (open items would be listed in
 # signoff/pending), the own target checks and equivalence of the routed
 # netlist with the RTL. .ci/run calls the steps one by one and counts them.
-TEST_STEPS = test-function lanes1 flow test-early test-layout checks equivalence
+CI_FUNCTION_STEPS = test-function lanes1
+CI_LAYOUT_STEPS = flow test-early test-layout test-overflow checks equivalence
+TEST_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
-.PHONY: test test-function test-early test-layout
+.PHONY: test test-function test-early test-layout test-overflow check-overflow
 
 test: $(TEST_STEPS)
 
@@ -158,9 +204,34 @@ test-function:
 test-early: place
 	signoff run signoff/vieques_iommu.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
 
+test-overflow: route
+	$(MAKE) --no-print-directory check-overflow
+
+check-overflow:
+	$(check_overflow)
+
 test-layout: final
 	signoff run signoff/vieques_iommu.toml --only placement,macros,grid,routing,parasitics,slack,constrained,exceptions,sdc \
 	  -j 8 --out $(BUILD)/signoff/ci_layout
+
+# Worst paths by group
+# Setup at SS and hold at FF, on the routed netlist with sign-off's parasitics.
+# It never starts the flow or sign-off, so run sign-off's parasitics and
+# timing on the same layout first.
+PATHS = $(BUILD)/paths
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/vieques_iommu/parasitics
+PATHS_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+.PHONY: paths
+
+paths:
+	mkdir -p $(PATHS)
+	for corner in SS FF; do \
+	  CORNER=$$corner NETLIST=$(PATHS_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(SIGNOFF_PARASITICS) \
+	    OUT=$(PATHS) openroad -no_init -no_splash -threads 4 -exit scripts/report_paths.tcl > $(PATHS)/$$corner.log 2>&1 \
+	    || { tail -20 $(PATHS)/$$corner.log; exit 1; }; \
+	  grep -E '^(cones|worst|PASS| )' $(PATHS)/$$corner.log; \
+	done
 
 # Hand-off
 handoff: final
