@@ -86,20 +86,22 @@ define flow_final
 endef
 
 # Hand-off views
-# Each corner's timing model comes from a session with that corner alone,
-# and from constraints without the ports' driving cell, which the model
-# would otherwise count into every arc.
+# Each timing model comes from a session of its own, with one corner's
+# libraries and one mode's constraints without the driving cells, which
+# write_timing_model would count into every arc.
 define handoff_views
-	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/vieques_iommu_func.sdc > $(HANDOFF)/model.sdc
-	for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  CORNER=$$corner LIBS="$$libs" ODB=$(FLOW_RESULTS)/6_final.odb \
-	    SPEF=$(FLOW_RESULTS)/6_final.spef SDC=$(HANDOFF)/model.sdc OUT=$(HANDOFF) \
-	    $(LAYPNR) -exit tools/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(HANDOFF_SLOW_LIBS)"; else libs="$(HANDOFF_FAST_LIBS)"; fi; \
+	    LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) LIBS="$$libs" SPEF=$(HANDOFF)/vieques_iommu_$$corner.spef \
+	      SDC=$(HANDOFF_WORK)/model_$$mode.sdc VIEW=$${mode}_$$corner MODEL=$(HANDOFF)/vieques_iommu_$${mode}_$$corner.lib \
+	      $(LAYPNR) -threads 4 -exit tools/handoff.tcl > $(HANDOFF_WORK)/model_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(HANDOFF_WORK)/model_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	rm $(HANDOFF)/model.sdc
+	LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) ABSTRACT=$(HANDOFF)/vieques_iommu.lef \
+	  $(LAYPNR) -threads 4 -exit tools/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 endef
 
 # Equivalence
