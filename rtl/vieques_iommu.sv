@@ -148,6 +148,7 @@ module vieques_iommu #(
 
   // request slots
   logic [1:0]              req_ready_q;
+  logic [LANES-1:0]        lane_in_ready;
   logic [LANES-1:0]        lane_in_valid;
   logic [LANES-1:0][127:0] lane_in_data;
   logic [LANES-1:0]        lane_in_slot;
@@ -161,6 +162,7 @@ module vieques_iommu #(
       end
     end
 
+    assign lane_in_ready = req_ready_q;
     assign lane_in_valid = req_valid & req_ready_q;
     assign lane_in_data = req_data;
     assign lane_in_slot = 2'b10;
@@ -182,6 +184,7 @@ module vieques_iommu #(
       end
     end
 
+    assign lane_in_ready = |req_ready_q;
     assign lane_in_valid = |(req_valid & req_ready_q);
     assign lane_in_data = grant_q ? req_data[255:128] : req_data[127:0];
     assign lane_in_slot = grant_q;
@@ -213,6 +216,7 @@ module vieques_iommu #(
     .clk              (core_clk),
     .rst              (lane0_rst),
     .scan_en          (scan_en),
+    .in_ready         (lane_in_ready[0]),
     .in_valid         (lane_in_valid[0]),
     .in_data          (lane_in_data[0]),
     .in_slot          (lane_in_slot[0]),
@@ -246,6 +250,7 @@ module vieques_iommu #(
       .clk              (core_clk),
       .rst              (lane1_rst),
       .scan_en          (scan_en),
+      .in_ready         (lane_in_ready[1]),
       .in_valid         (lane_in_valid[1]),
       .in_data          (lane_in_data[1]),
       .in_slot          (lane_in_slot[1]),

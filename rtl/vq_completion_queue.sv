@@ -198,13 +198,25 @@ module vq_completion_queue #(
   assign fault_valid = leave && leaving.cause != CAUSE_NONE && leaving.report;
   assign fault_record = {leaving.fault_queue, leaving.slot, leaving.cause, leaving.request};
 
+`ifndef SYNTHESIS
+  // The checks start at the end of the first reset, since the
+  // power-up state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A full queue loses a response, and a search result must find its miss
   // at the head
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(push && !pop && count == COUNT_BITS'(DEPTH))) else $error("lane %0d: completion queue overflow", LANE);
       assert (!(result_valid && (count == '0 || head.hit))) else $error("lane %0d: search result with no miss waiting", LANE);
     end
   end
+`endif
 
 endmodule

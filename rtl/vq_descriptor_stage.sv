@@ -196,11 +196,23 @@ module vq_descriptor_stage (
     result_attributes <= descriptor[61:58];
   end
 
+`ifndef SYNTHESIS
+  // The checks start at the end of the first reset, since the
+  // power-up state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Cache and control tokens end before level 10
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!prev_valid.cache_token && !prev_valid.control_token) else $error("descriptor stage: token of a kind it does not take");
     end
   end
+`endif
 
 endmodule

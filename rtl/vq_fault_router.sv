@@ -583,7 +583,9 @@ module vq_fault_router (
       send_tail_q <= tail_next;
       send_wrap_q <= tail_next == 16'd0;
     end
-    if (handshake) begin
+    // Taken while the record waits, so that flt_ready reaches only the
+    // valid and advance flops. The send fields hold until the handshake.
+    if (flt_valid_q) begin
       advance_queue_q <= send_queue_q;
       advance_tail_q <= send_tail_q;
       advance_wrap_q <= send_wrap_q;

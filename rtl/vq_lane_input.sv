@@ -3,6 +3,7 @@ module vq_lane_input (
   input logic clk,
   input logic rst,
   input logic scan_en,
+  input logic in_ready,
   input logic in_valid,
   // Request bits 127:98 are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -42,9 +43,11 @@ module vq_lane_input (
   end
 
   // Payload
+  // The word is taken whenever the slot is ready, whether or not a request
+  // comes, so the request ports reach their registers through buffers alone.
   vq_clock_gate u_payload_gate (
     .clk(clk),
-    .enable(in_valid | tok_valid | rst),
+    .enable(in_ready | tok_valid | rst),
     .test_enable(scan_en),
     .gated_clk(payload_clk)
   );
@@ -53,7 +56,7 @@ module vq_lane_input (
   // where a context token has its own, so one path addresses the context
   // macros.
   always_ff @(posedge payload_clk) begin
-    if (in_valid) begin
+    if (in_ready) begin
       word <= {29'd0, in_slot, in_data[97:0]};
       index <= {3'd0, in_data[REQ_CTX_LSB +: 9]};
     end else begin
@@ -61,5 +64,24 @@ module vq_lane_input (
       index <= tok.index;
     end
   end
+
+`ifndef SYNTHESIS
+  // The checks start at the end of the first reset, since the
+  // power-up state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Ready and a token never meet in one cycle
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (!(in_ready && tok_valid)) else $error("lane input: token while the slot is ready");
+    end
+  end
+`endif
 
 endmodule

@@ -115,13 +115,25 @@ module vq_tree_flop_level #(
   assign take = selected_valid & (selected_key <= state.word[59:0]);
   assign equal = selected_key[59:44] == state.word[59:44];
 
+`ifndef SYNTHESIS
+  // The checks start at the end of the first reset, since the
+  // power-up state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A request and a token never share a stage, and a node token's forced
   // take must rebuild its own row
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(read && write)) else $error("tree level %0d: read and write in one cycle", LEVEL);
       assert (!write || row == write_row) else $error("tree level %0d: token row %0d, path row %0d", LEVEL, write_row, row);
     end
   end
+`endif
 
 endmodule
