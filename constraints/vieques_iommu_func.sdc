@@ -75,23 +75,37 @@ set_input_delay {*}$bus -min 0 [get_ports hresetn]
 
 # Scan ports
 # Each chain stays on one clock, so a scan port takes the clock of the
-# registers it feeds or ends at, with 40% of that clock's period. A port that
-# the chains do not reach yet is left out.
+# registers it feeds or ends at, with 40% of that clock's period. The chains
+# are stitched after global placement. Until then no scan port reaches a
+# register and all of them take core_clk. Once one does, a port that reaches
+# none is a broken chain and stops the run.
 set hclk_registers [lmap cell [all_registers -clock hclk -cells] {get_full_name $cell}]
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
 set_input_delay {*}$core -max [expr {0.4 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+set scan_ends {}
 foreach port [get_ports {scan_in* scan_out*}] {
   if {[get_property $port direction] eq "input"} {
     set cells [get_fanout -from $port -endpoints_only -only_cells]
   } else {
     set cells [get_fanin -to $port -startpoints_only -only_cells]
   }
-  if {![llength $cells]} {
-    continue
+  dict set scan_ends $port [lmap cell $cells {
+    if {![dict exists $registers [get_full_name $cell]]} continue
+    set cell
+  }]
+}
+set stitched [llength [concat {*}[dict values $scan_ends]]]
+dict for {port cells} $scan_ends {
+  if {$stitched && ![llength $cells]} {
+    error "scan port [get_full_name $port] reaches no register"
   }
   set words $core
   set budget [expr {0.4 * $core_period}]
-  if {[get_full_name [lindex $cells 0]] in $hclk_registers} {
+  if {[llength $cells] && [get_full_name [lindex $cells 0]] in $hclk_registers} {
     set words $bus
     set budget [expr {0.4 * $bus_period}]
   }

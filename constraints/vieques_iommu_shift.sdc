@@ -66,9 +66,13 @@ set_output_delay {*}$bus -min 0 $ahb_outputs
 
 # Scan ports
 # Each chain stays on one clock, so a scan port takes the clock of the
-# registers it feeds or ends at. A port that the chains do not reach yet is
-# left out.
+# registers it feeds or ends at. This mode is timed on the stitched netlist
+# only, so a port that reaches no register is a broken chain.
 set hclk_registers [lmap cell [all_registers -clock hclk -cells] {get_full_name $cell}]
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
 set_input_delay {*}$core -max $budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 foreach port [get_ports {scan_in* scan_out*}] {
@@ -77,8 +81,12 @@ foreach port [get_ports {scan_in* scan_out*}] {
   } else {
     set cells [get_fanin -to $port -startpoints_only -only_cells]
   }
+  set cells [lmap cell $cells {
+    if {![dict exists $registers [get_full_name $cell]]} continue
+    set cell
+  }]
   if {![llength $cells]} {
-    continue
+    error "scan port [get_full_name $port] reaches no register"
   }
   set words $core
   if {[get_full_name [lindex $cells 0]] in $hclk_registers} {
