@@ -169,10 +169,16 @@ All pins are on the south and west edges, in the order of the tables in
 written to ``pin_order.csv`` in the flow's results, with each pin's edge,
 layer and position.
 
-The 520 south pins are centred on the die at a pitch of 0.648 um (the die
-width less 10 um at each end, over 520 pins, in whole 24 nm steps), and
-alternate between M3 and M5, so pins on one layer are 1.296 um apart. Each pin
-is moved to the nearest free track of its layer.
+Each request slot's 130 pins stand together under its lane's context
+channel, where the request registers are placed, so that the request bits
+run straight north into the lane instead of along the edge. The centre of a
+context channel is the middle of the lane's third spine (111.08 um in lane 0,
+250.18 um in lane 1), and the request pins are 0.192 um apart around it. The
+responses and the fault write channel fill the edge between the two request
+groups, 2 um clear of each, at 0.408 um, which puts the fault channel under
+the fault router. Pins alternate between M3 and M5, and each pin is moved to
+the nearest free track of its layer. The positions below are those of the
+flow's ``pin_order.csv``.
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -183,24 +189,24 @@ is moved to the nearest free track of its layer.
      - to x (um)
    * - request slot 0 (``req_valid[0]``, ``req_ready[0]``, ``req_data[127:0]``)
      - 130
-     - 11.85
-     - 95.44
+     - 98.61
+     - 123.37
    * - response slot 0 (``rsp_valid[0]``, ``rsp_data[31:0]``)
      - 33
-     - 96.09
-     - 116.83
+     - 127.81
+     - 140.84
    * - fault write channel (``flt_valid``, ``flt_ready``, ``flt_data``)
      - 194
-     - 117.47
-     - 242.54
+     - 141.28
+     - 220.01
    * - response slot 1
      - 33
-     - 243.19
-     - 263.93
+     - 220.43
+     - 233.48
    * - request slot 1
      - 130
-     - 264.57
-     - 348.16
+     - 237.86
+     - 262.62
 
 Every bus runs LSB west. The 150 west pins run from 2 um above the core's
 bottom to the middle of the die (4.14 to 90 um, 0.576 um apart) on M4 and M6

@@ -6,9 +6,6 @@ export DESIGN_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 export PLATFORM_DIR = $(abspath $(DESIGN_DIR)/../build/platform/asap7_7m)
 export NUM_CORES = 6
 
-# Hooks are named below only once their scripts exist, so that the stock
-# steps stand in for the missing ones.
-
 # Libraries
 # LVT comes first and gives the flops, taps and fill. RVT holds the clock
 # gates that the RTL instantiates and the ports' driving cell.
@@ -36,29 +33,34 @@ export SDC_FILE = $(DESIGN_DIR)/../constraints/vieques_iommu_func.sdc
 export DIE_AREA = 0 0 361.26 180.63
 export CORE_AREA = 2.16 2.16 359.10 178.47
 export MAX_ROUTING_LAYER = M7
-export POST_FLOORPLAN_TCL = $(wildcard $(DESIGN_DIR)/floorplan.tcl)
-export IO_CONSTRAINTS = $(wildcard $(DESIGN_DIR)/pins.tcl)
-export PRE_MACRO_PLACE_TCL = $(wildcard $(DESIGN_DIR)/scan_replace.tcl)
-export MACRO_PLACEMENT_TCL = $(wildcard $(DESIGN_DIR)/macro_placement.tcl)
-ifneq ($(wildcard $(DESIGN_DIR)/pdn.tcl),)
-export PDN_TCL = $(wildcard $(DESIGN_DIR)/pdn.tcl)
-endif
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
+export PRE_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_placement.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(wildcard $(DESIGN_DIR)/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # Clock tree
 # Port budgets follow the built tree, so timing repair after the tree waits
 # for the constraints to be read again in post_cts.tcl, which finds them
 # under FUNC_SDC_FILE.
-export PRE_CTS_TCL = $(wildcard $(DESIGN_DIR)/cts.tcl)
-ifneq ($(wildcard $(DESIGN_DIR)/post_cts.tcl),)
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(wildcard $(DESIGN_DIR)/post_cts.tcl)
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export FUNC_SDC_FILE = $(SDC_FILE)
-endif
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(wildcard $(DESIGN_DIR)/hold_sram.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/hold_sram.tcl
+
+# A hook that is missing or renamed stops the flow here, instead of leaving
+# the stock step in its place.
+hooks = $(POST_FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(PRE_MACRO_PLACE_TCL) $(MACRO_PLACEMENT_TCL) \
+  $(PDN_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRE_GLOBAL_ROUTE_TCL)
+missing_hooks = $(filter-out $(wildcard $(hooks)),$(hooks))
+ifneq ($(missing_hooks),)
+$(error missing hook scripts: $(missing_hooks))
+endif

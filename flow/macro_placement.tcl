@@ -81,16 +81,19 @@ set search_y [dict create \
   level9:0 [expr {$level10_y - 20.4}] \
   level9:1 $level10_y]
 
-# The contexts stand in spine 2 with 10.8 um of rows under them for the
-# request registers at the south edge. They are half as wide as a column, so
-# their channel spans the column halves they leave free (26.6 um), which hold
-# the input registers and the key logic.
+# The contexts stand in spine 2 with 21.6 um of rows under them for the
+# request registers at the south edge and for the wires that cross the lane
+# there, from its request channel to the search spine and to the middle of
+# the die. Above the rows only M6 runs east and west over a macro. They are
+# half as wide as a column, so their channel spans the column halves they
+# leave free (26.6 um), which hold the input registers and the key logic.
 set south_y [on_track [expr {$core_bottom + 10.8}]]
+set context_y [on_track [expr {$core_bottom + 21.6}]]
 
 # Slots in lane 0 as {spine side y}, side 0 being the west column
 set slots [dict create \
-  context_bank0:0 [list 2 0 $south_y] \
-  context_bank1:0 [list 2 1 $south_y] \
+  context_bank0:0 [list 2 0 $context_y] \
+  context_bank1:0 [list 2 1 $context_y] \
   level10:0 [list 0 0 $level10_y] \
   level10:1 [list 0 1 $level10_y] \
   level10:2 [list 2 0 $level10_y] \

@@ -2,15 +2,17 @@
 #
 # Every port is on the south or the west edge, in the order of the tables
 # below. A row is a port or a bus range, LSB first, and the pins run west to
-# east on the south edge and south to north on the west edge. Neighbouring
-# pins alternate between the two layers of their edge.
+# east on the south edge and south to north on the west edge. The south rows
+# come in five groups: request slot 0, response slot 0, the fault channel,
+# response slot 1 and request slot 1. Neighbouring pins alternate between
+# the two layers of their edge.
 
 set south_order {
-  {req_valid 0 0} {req_ready 0 0} {req_data 0 127}
-  {rsp_valid 0 0} {rsp_data 0 31}
-  flt_valid flt_ready {flt_data 0 191}
-  {rsp_valid 1 1} {rsp_data 32 63}
-  {req_valid 1 1} {req_ready 1 1} {req_data 128 255}
+  {{req_valid 0 0} {req_ready 0 0} {req_data 0 127}}
+  {{rsp_valid 0 0} {rsp_data 0 31}}
+  {flt_valid flt_ready {flt_data 0 191}}
+  {{rsp_valid 1 1} {rsp_data 32 63}}
+  {{req_valid 1 1} {req_ready 1 1} {req_data 128 255}}
 }
 set south_layers {M3 M5}
 
@@ -51,12 +53,44 @@ set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set core [$block getCoreArea]
 
 # South edge
-# The pins spread over the die width less 10 um at each end, at a pitch of
-# whole 24 nm steps, centred on the die.
-set south_pins [expand_order $south_order]
-set count [llength $south_pins]
-set south_pitch [expr {floor(($die_width - 20.0) / $count / 0.024) * 0.024}]
-set south_start [expr {($die_width - ($count - 1) * $south_pitch) / 2}]
+# Each request slot's pins stand together under its lane's context channel,
+# where the request registers are placed, so that the request bits run
+# straight north instead of along the edge. The responses and the fault
+# channel fill the space between them, around the fault router in the
+# middle. The channel centres follow the spine sizes of macro_placement.tcl:
+# the context channel is the middle of a lane's third spine.
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set lane_width [expr {($core_right - $core_left - 8.64) / 2}]
+set request_centre [expr {$core_left + 2.5 * $lane_width / 4}]
+set request_centres [list $request_centre [expr {$core_left + $core_right - $request_centre}]]
+set request_pitch 0.192
+set middle_gap 2.0
+
+set slot_pins [list [expand_order [lindex $south_order 0]] [expand_order [lindex $south_order 4]]]
+set middle_pins [expand_order [concat {*}[lrange $south_order 1 3]]]
+set request_span [expr {([llength [lindex $slot_pins 0]] - 1) * $request_pitch}]
+set middle_left [expr {[lindex $request_centres 0] + $request_span / 2 + $middle_gap}]
+set middle_right [expr {[lindex $request_centres 1] - $request_span / 2 - $middle_gap}]
+set middle_pitch [expr {floor(($middle_right - $middle_left) / ([llength $middle_pins] - 1) / 0.024) * 0.024}]
+set middle_start [expr {($middle_left + $middle_right - ([llength $middle_pins] - 1) * $middle_pitch) / 2}]
+
+foreach slot {0 1} {
+  set start [expr {[lindex $request_centres $slot] - $request_span / 2}]
+  set start [expr {round($start / 0.024) * 0.024}]
+  set index 0
+  foreach name [lindex $slot_pins $slot] {
+    dict set south_x $name [expr {$start + $index * $request_pitch}]
+    incr index
+  }
+}
+set start [expr {round($middle_start / 0.024) * 0.024}]
+set index 0
+foreach name $middle_pins {
+  dict set south_x $name [expr {$start + $index * $middle_pitch}]
+  incr index
+}
+set south_pins [expand_order [concat {*}$south_order]]
 
 # West edge
 # The field runs from the core's bottom to the middle of the die, below the
@@ -70,8 +104,7 @@ set west_pitch [expr {($field_top - $field_bottom) / ([llength $west_pins] - 1)}
 set placed {}
 set index 0
 foreach name $south_pins {
-  set x [expr {$south_start + $index * $south_pitch}]
-  lappend placed [list $name south [lindex $south_layers [expr {$index % 2}]] $x 0.0]
+  lappend placed [list $name south [lindex $south_layers [expr {$index % 2}]] [dict get $south_x $name] 0.0]
   incr index
 }
 set index 0

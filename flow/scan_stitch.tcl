@@ -285,7 +285,7 @@ while {[llength $queue]} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|INV|CKINV)} $master]} {
       lappend repeaters $inst
-      lappend queue [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$parity : $parity}]
+      lappend queue [[$inst findITerm Y] getNet] [expr {[regexp {^(INV|CKINV)} $master] ? !$parity : $parity}]
     } else {
       lappend loads $pin
       incr inverted $parity
