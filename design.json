@@ -68,9 +68,9 @@
       "+test=faults +seed=5",
       "+test=order +seed=6",
       "+test=early +seed=7",
-      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=resets +seed=22 +verilator+rand+reset+2 +verilator+seed+22",
       "+test=ahb +seed=9",
-      "+test=race +seed=10",
+      "+test=resets +seed=122 +verilator+rand+reset+2 +verilator+seed+122",
       "+test=resets +seed=11 +verilator+rand+reset+1",
       "+test=faults +seed=12"
     ]

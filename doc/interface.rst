@@ -519,6 +519,14 @@ until every table write of that token has been done. Once software has read
 busy as 0, every request accepted after that read sees all tokens sent before
 it, and a status snapshot has been taken.
 
+Busy is short on an idle block. Take a write that sends one token while the
+FIFO holds no other, no snapshot is pending and no request is in flight, with
+both clocks at their specified rates. Busy then reads 0 in every data phase
+from the 10th ``hclk`` cycle after the write's last data-phase cycle for a
+token that enters the lanes, and from the 6th for a queue token or a ``QSEL``
+write. So of the ``STATUS`` reads that software issues back to back behind the
+write, at most the first 9, or the first 5, show busy.
+
 Fault records
 -------------
 
@@ -564,6 +572,26 @@ configure token sets the configured flag, clears the tail, overflow flag and
 drop count, and sets the phase to 1, so that a guest that zeroes its queue can
 tell new entries by their phase. A head update token changes only the two
 words. Core reset clears every configured flag.
+
+A record gets its entry address and phase when it is put on the fault write
+channel, and keeps them until its handshake. If a configure token for its
+queue is applied while it waits there, the record is still written as
+presented, to the entry of the old base and tail and with the old phase, and
+it counts as written, not as dropped. Its handshake then leaves the new queue
+alone: the tail stays 0, the phase 1, and the overflow flag and drop count
+keep their values. A head update applied while a record waits does not change
+the record either, and its handshake advances the tail as usual. A record that
+is not yet on the channel when either token is applied is checked against the
+new words, so after a configure it goes to entry 0 of the new queue with phase
+1. A record dropped while a configure token for its queue is being applied may
+be counted before the token, and then cleared, or after it.
+
+For example, take queue 5 with base ``0x4000_0000``, size 4 and tail 3, and a
+record for it waiting on the channel at ``0x4000_0030`` with phase 1. Software
+configures queue 5 again with base ``0x1_2345_6780``. When ``flt_ready``
+rises, the record is written at ``0x4000_0030`` with phase 1, ``QSTAT`` then
+shows tail 0 and phase 1, and the next record for queue 5 goes to
+``0x1_2345_6780``.
 
 A record is dropped when its lane queue is full, when the fault buffer is
 full, or when its guest queue is full or not configured at the moment it is
@@ -619,4 +647,8 @@ Cases where requests meet
   rule above. Drops are counted whatever their cause.
 - A queue head update and a record for that queue meet at the fault router,
   where the token is applied first when both arrive in the same cycle.
+- A queue configure token and a record for that queue meet at the fault
+  router too. A record already on the fault write channel is written as
+  presented and leaves the new queue's tail and phase unchanged, and any
+  other record goes to the new queue (see `Fault records`_).
 - Two AHB masters are not supported. AHB transfers complete in order.

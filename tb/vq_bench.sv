@@ -62,6 +62,12 @@ module vq_bench
   localparam int READY_AFTER_RESET = 8;
   localparam int STATUS_AFTER_RESET = 4;
 
+  // Busy after one token write, as STATUS reads in a row, at the specified core period
+  localparam real SPECIFIED_PERIOD_NS = 0.6896;
+  localparam int BUSY_READS = 24;
+  localparam int BUSY_READS_LANE = 9;
+  localparam int BUSY_READS_QUEUE = 5;
+
   localparam int CORE_RESET = 0;
   localparam int CORE_WAKING = 1;
   localparam int CORE_RUNNING = 2;
@@ -449,12 +455,14 @@ module vq_bench
       end else begin
         fault_stalled = 1;
         fault_data_held = flt_data;
+        router.hold(flt_data[63:0], flt_data[191:64], core_cycle);
       end
       quiet_cycles = 0;
     end else begin
       if (fault_stalled && core_phase == CORE_RUNNING)
         fail($sformatf("cycle %0d: flt_valid fell before flt_ready was high", core_cycle));
       fault_stalled = 0;
+      router.release_channel();
       quiet_cycles++;
     end
 
@@ -613,6 +621,7 @@ module vq_bench
   longint wait_states_seen = 0;
   longint transfers_done = 0;
   longint errors_seen = 0;
+  int busy_reads_worst[8] = '{default: 0};
 
 
   function automatic int core_ready_knowledge();
@@ -1883,6 +1892,51 @@ module vq_bench
     wait_tables();
   endtask
 
+  task automatic wait_fault_writes();
+    for (int limit = 0; limit < 3000 && router.pending_records() != 0; limit++) core_cycles(1);
+    if (router.pending_records() != 0)
+      fail($sformatf("%0d fault records still unwritten", router.pending_records()));
+  endtask
+
+  // Queue q is configured again while one of its records waits on the write
+  // channel. The channel is freed at each offset in turn from the COMMIT's
+  // address phase, so that some handshakes fall in the cycle in which the
+  // router applies the token.
+  task automatic configure_under_stall(int q, int passes);
+    bit [63:0] bases[2];
+    int offset;
+    bases[0] = 64'h0000_0000_4000_0000;
+    bases[1] = 64'h0000_0001_2345_6780;
+    point_contexts(q, 0, q);
+    configure_queue(q, bases[0], 4);
+    wait_tables();
+    deny_burst(3, 4);
+    wait_fault_writes();
+    for (int k = 0; k < 2 + passes * 12; k++) begin
+      fault_ready_mode = FAULT_READY_LOW;
+      deny_burst(1, 1);
+      for (int limit = 0; limit < 400 && !fault_stalled; limit++) core_cycles(1);
+      if (!fault_stalled) fail($sformatf("no record for queue %0d reached the write channel", q));
+      configure_queue(q, bases[(k + 1) % 2], 4);
+
+      // the first two wait until busy clears, so the token is applied before the handshake
+      if (k < 2) begin
+        wait_tables();
+      end else begin
+        for (int limit = 0; limit < 400 && !(address_busy && address_phase.address == ADDRESS_COMMIT); limit++)
+          core_cycles(1);
+        offset = 6 + (k - 2) % 12;
+        core_cycles(offset);
+      end
+      fault_ready_mode = FAULT_READY_ALWAYS;
+      wait_fault_writes();
+      deny_burst(1 + k % 2, 4);
+      wait_fault_writes();
+    end
+    wait_tables();
+    check_queue(q);
+  endtask
+
   task automatic test_faults();
     queue_words_t words;
     fault_queues.push_back(3);
@@ -1945,6 +1999,10 @@ module vq_bench
     fault_ready_mode = FAULT_READY_ALWAYS;
     drain_faults();
     check_queue(3);
+
+    // A record on the write channel keeps the entry it was given when its
+    // queue is configured again
+    configure_under_stall(5, 4);
 
     // Flood: both slots deny every cycle for 1,000 cycles into three queues
     router.strict = 0;
@@ -2017,6 +2075,67 @@ module vq_bench
       end
       $display("fault records: made %0d, written %0d, dropped %0d", made, written, dropped);
     end
+  endtask
+
+  function automatic bit busy_bounds_apply();
+    return period_ns > SPECIFIED_PERIOD_NS * 0.99 && period_ns < SPECIFIED_PERIOD_NS * 1.01;
+  endfunction
+
+  // One token of the given kind into an empty FIFO, rewriting what the tables
+  // hold, then STATUS read back to back on an idle block. Kind 0 is a QSEL
+  // write. The bounds are those of the interface at the specified clocks.
+  task automatic busy_reads(int kind);
+    bit [31:0] address;
+    bit [31:0] data;
+    int index;
+    int id;
+    int count;
+    int limit;
+    address = ADDRESS_COMMIT;
+    limit = BUSY_READS_LANE;
+    case (kind)
+      TOKEN_CONTEXT: begin
+        index = contexts_in_use[test_rng.below(contexts_in_use.size())];
+        stage({96'd0, image_context[index]}, 1);
+      end
+      TOKEN_CACHE: begin
+        index = test_rng.below(16);
+        stage(pack_cache_entry(image_cache[index]), 4);
+      end
+      TOKEN_NODE: begin
+        index = 64 + test_rng.below(64);
+        stage({image_descriptor[index], 3'd0, image_key[index]}, 4);
+      end
+      TOKEN_QUEUE_HEAD: begin
+        index = fault_queues[0];
+        stage(pack_queue_words(image_queue[index]), 4);
+        limit = BUSY_READS_QUEUE;
+      end
+      TOKEN_CONTROL: begin
+        address = ADDRESS_CTRL;
+        data = {24'd0, 4'(image_depth), 3'd0, image_enable};
+      end
+      default: begin
+        address = ADDRESS_QSEL;
+        data = 32'(fault_queues[0]);
+        limit = BUSY_READS_QUEUE;
+      end
+    endcase
+    if (address == ADDRESS_COMMIT) data = {4'd0, 12'(index), 12'd0, 4'(kind)};
+    wait_tables();
+    hclk_cycles(test_rng.below(8));
+
+    ahb_post(address, 1, data, id);
+    for (int i = 0; i < BUSY_READS; i++) post_read(ADDRESS_STATUS);
+    ahb_drain();
+    count = BUSY_READS;
+    for (int i = BUSY_READS - 1; i >= 0; i--)
+      if (!result_error[(id + 1 + i) % 1024] && result_data[(id + 1 + i) % 1024][0] === 1'b0) count = i;
+    if (count > busy_reads_worst[kind]) busy_reads_worst[kind] = count;
+    if (!busy_bounds_apply()) return;
+    if (count > limit)
+      fail($sformatf("%0d STATUS reads in a row showed busy after a write to %h with data %h, at most %0d allowed",
+                     count, address, data, limit));
   endtask
 
   // Register map, ERROR cases, IDLE and BUSY, wait states and busy
@@ -2152,6 +2271,24 @@ module vq_bench
       end
       wait_tables();
     end
+
+    // Busy after one token of each kind. Queue tokens and QSEL writes come
+    // twice as often, since a late slot release shows first against their
+    // shorter bound.
+    for (int k = 0; k < 96; k++) begin
+      case (k % 8)
+        0: busy_reads(TOKEN_CONTROL);
+        1: busy_reads(TOKEN_CONTEXT);
+        2: busy_reads(TOKEN_CACHE);
+        3: busy_reads(TOKEN_NODE);
+        4, 6: busy_reads(TOKEN_QUEUE_HEAD);
+        default: busy_reads(0);
+      endcase
+    end
+    $display("STATUS reads showing busy, worst: control %0d, context %0d, cache %0d, node %0d, queue %0d, QSEL %0d",
+             busy_reads_worst[TOKEN_CONTROL], busy_reads_worst[TOKEN_CONTEXT], busy_reads_worst[TOKEN_CACHE],
+             busy_reads_worst[TOKEN_NODE], busy_reads_worst[TOKEN_QUEUE_HEAD], busy_reads_worst[0]);
+    if (!busy_bounds_apply()) $display("busy bounds not judged at a core period of %0.4f ns", period_ns);
     traffic_mode = TRAFFIC_FULL;
     core_cycles(1500);
 

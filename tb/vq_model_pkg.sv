@@ -459,6 +459,12 @@ package vq_model_pkg;
     made_record_t lane_records[2][$];
     // Drops must be explained by a full or unconfigured guest queue
     bit strict;
+    // The record on the write channel, and whether it was judged already
+    bit held;
+    bit held_judged;
+    bit [63:0] held_address;
+    bit [127:0] held_bits;
+    longint held_cycle;
     int unsigned made_count[64];
     int unsigned written_count[64];
     int unsigned dropped_count[64];
@@ -466,6 +472,8 @@ package vq_model_pkg;
     function new(int lane_count);
       lanes = lane_count;
       strict = 0;
+      held = 0;
+      held_judged = 0;
       for (int q = 0; q < 64; q++) begin
         words_known[q] = 0;
         configured[q] = 0;
@@ -478,6 +486,8 @@ package vq_model_pkg;
 
     // Core reset clears the tail, phase, flags and drop count of every queue, not its words
     function void core_reset();
+      held = 0;
+      held_judged = 0;
       for (int lane = 0; lane < 2; lane++) lane_records[lane].delete();
       for (int q = 0; q < 64; q++) begin
         if (pending[q].size() != 0) words_known[q] = 0;
@@ -515,9 +525,18 @@ package vq_model_pkg;
       end
     endfunction
 
-    // Busy was read as 0: every posted token has reached the router
+    // Busy was read as 0: every posted token has reached the router. A record
+    // that waits on the write channel was checked before the tokens of its
+    // queue, so it is judged against the state they found. A configure token
+    // then leaves it out of the new queue's tail and phase.
     function void settle();
-      for (int q = 0; q < 64; q++) while (pending[q].size() != 0) apply_one(q);
+      for (int q = 0; q < 64; q++) begin
+        if (held && !held_judged && held_bits[107:102] == 6'(q) && pending[q].size() != 0) begin
+          held_judged = 1;
+          write_record(held_address, held_bits, held_cycle, 0);
+        end
+        while (pending[q].size() != 0) apply_one(q);
+      end
     endfunction
 
     function int unsigned capacity(int q);
@@ -554,7 +573,35 @@ package vq_model_pkg;
       dropped_count[q]++;
     endfunction
 
+    // flt_valid high with flt_ready low
+    function void hold(bit [63:0] address, bit [127:0] bits, longint cycle);
+      if (held) return;
+      held = 1;
+      held_judged = 0;
+      held_address = address;
+      held_bits = bits;
+      held_cycle = cycle;
+    endfunction
+
+    function void release_channel();
+      held = 0;
+      held_judged = 0;
+    endfunction
+
     function void observe_write(bit [63:0] address, bit [127:0] bits, longint cycle, bit lenient);
+      bit judged;
+      judged = held && held_judged;
+      release_channel();
+      if (judged) begin
+        if (address != held_address || bits != held_bits)
+          report_error($sformatf("cycle %0d: fault write %h to %h after %h to %h was presented", cycle, bits,
+                                 address, held_bits, held_address));
+        return;
+      end
+      write_record(address, bits, cycle, lenient);
+    endfunction
+
+    function void write_record(bit [63:0] address, bit [127:0] bits, longint cycle, bit lenient);
       int lane;
       int found;
       int q;
