@@ -52,7 +52,7 @@ floorplan: synth
 	$(call stage,floorplan,synth,flow/config.mk tools/flow.mk $(FLOOR_HOOKS),$(FLOW_RESULTS)/2_floorplan.odb)
 
 place: floorplan
-	$(call stage,place,floorplan,flow/post_global_place.tcl flow/scan_stitch.tcl,$(FLOW_RESULTS)/3_place.def)
+	$(call stage,place,floorplan,flow/scan_stitch.tcl,$(FLOW_RESULTS)/3_place.def)
 
 cts: place
 	$(call stage,cts,place,flow/cts.tcl flow/post_cts.tcl flow/hold_sram.tcl,$(FLOW_RESULTS)/4_cts.odb)
@@ -180,9 +180,13 @@ congestion-picture: final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
+# The hand-off is built ahead of the run, whose rebuilt check compares the
+# committed views with it, and its views are checked last.
 signoff: final
+	$(MAKE) --no-print-directory handoff
 	signoff run signoff/vieques_iommu.toml -j 10 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory check-views
 
 # Continuous integration
 # The function checks with coverage and mutants, the one-lane design, the
@@ -234,12 +238,94 @@ paths:
 	done
 
 # Hand-off
+# Views of the signed-off layout for chip integration. The parasitics come
+# from the kit's own rules file, as sign-off's do, and not from the
+# platform's seven-layer copy, which couples slightly differently. The
+# constraints are written out with every figure in place, and the timing
+# models are written from them without the driving cells.
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
+HANDOFF_DEF = $(FLOW_RESULTS)/6_final.def
+VIEWS = vieques_iommu.lef vieques_iommu_pin_order.csv \
+  $(foreach mode,func shift,$(foreach corner,slow fast,vieques_iommu_$(mode)_$(corner).lib))
+
+# The kit's clock gates pass the clock only under a condition on their
+# enables, so with scan_en held high the timer leaves the gated registers
+# without a clock. Run-time copies of the sequential libraries drop that
+# condition on the clock arcs, as sign-off does.
+handoff_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_WORK)/liberty/$(notdir $(lib)),$(lib)))
+HANDOFF_SLOW_LIBS = $(call handoff_libs,$(SLOW_LIBS))
+HANDOFF_FAST_LIBS = $(call handoff_libs,$(FAST_LIBS))
+
+.PHONY: check-views views
+
 handoff: final
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK)/liberty
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/vieques_iommu.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/vieques_iommu.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/vieques_iommu.spef
 	cp $(FLOW_RESULTS)/pin_order.csv $(HANDOFF)/vieques_iommu_pin_order.csv
-	cp $(FUNC_SDC) $(HANDOFF)/vieques_iommu_func.sdc
-	cp constraints/vieques_iommu_shift.sdc $(HANDOFF)/vieques_iommu_shift.sdc
+	python3 scripts/stamp_view.py $(HANDOFF)/vieques_iommu_pin_order.csv --source "the floorplan's pin placement"
+
+	for lib in $(filter-out $(HANDOFF_SLOW_LIBS) $(HANDOFF_FAST_LIBS),$(SLOW_LIBS) $(FAST_LIBS)); do \
+	  copy=$(HANDOFF_WORK)/liberty/$$(basename $$lib); \
+	  sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $$lib > $$copy; \
+	  [ $$(wc -l < $$copy) -lt $$(wc -l < $$lib) ] || { echo "$$lib: no clock gate condition found"; exit 1; }; \
+	done
+
+	LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules SPEF_FILE=$(HANDOFF)/vieques_iommu_slow.spef \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/extract_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
+	sed -i 's/^\*DATE .*/*DATE ""/' $(HANDOFF)/vieques_iommu_slow.spef
+	cp $(HANDOFF)/vieques_iommu_slow.spef $(HANDOFF)/vieques_iommu_fast.spef
+
+	for mode in func shift; do \
+	  LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) SLOW_LIBS="$(HANDOFF_SLOW_LIBS)" FAST_LIBS="$(HANDOFF_FAST_LIBS)" \
+	    SPEF_FILE=$(HANDOFF)/vieques_iommu_slow.spef SDC_FILE=constraints/vieques_iommu_$$mode.sdc \
+	    OUT=$(HANDOFF)/vieques_iommu_$$mode.sdc \
+	    openroad -no_splash -no_init -threads 4 -exit scripts/write_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	  python3 scripts/stamp_view.py $(HANDOFF)/vieques_iommu_$$mode.sdc --source "constraints/vieques_iommu_$$mode.sdc"; \
+	  grep -v '^set_driving_cell' $(HANDOFF)/vieques_iommu_$$mode.sdc > $(HANDOFF_WORK)/model_$$mode.sdc; \
+	done
+
 	$(handoff_views)
+	python3 scripts/stamp_view.py $(HANDOFF)/vieques_iommu.lef --source "the routed layout, with obstructions on M1 to M7"
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    python3 scripts/stamp_view.py $(HANDOFF)/vieques_iommu_$${mode}_$$corner.lib \
+	      --source "the routed layout, mode $$mode, $$corner corner, no source latency at the clock ports"; \
+	  done; \
+	done
+
+# Checks of the views
+# Each reads the hand-off as it was built and never remakes it. check-views
+# runs every one of them and fails if any failed.
+VIEW_CHECKS = check-handoff-layers check-abstract check-timing-model
+
+.PHONY: $(VIEW_CHECKS)
+
+check-views:
+	$(MAKE) --no-print-directory -k $(VIEW_CHECKS)
+
+check-handoff-layers:
+	mkdir -p $(HANDOFF_WORK)/checks
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/check_gds_layers.py $(HANDOFF)/vieques_iommu.gds \
+	  | tee $(HANDOFF_WORK)/checks/gds_layers.log
+
+check-abstract:
+	mkdir -p $(HANDOFF_WORK)/checks
+	python3 scripts/check_abstract.py $(HANDOFF)/vieques_iommu.lef --def $(HANDOFF_DEF) --netlist $(HANDOFF)/vieques_iommu.v \
+	  --order $(HANDOFF)/vieques_iommu_pin_order.csv | tee $(HANDOFF_WORK)/checks/abstract.log
+
+check-timing-model:
+	mkdir -p $(HANDOFF_WORK)/checks
+	python3 scripts/check_timing_model.py $(HANDOFF) --libs slow "$(HANDOFF_SLOW_LIBS)" --libs fast "$(HANDOFF_FAST_LIBS)" \
+	  --work $(HANDOFF_WORK)/checks/timing_model --jobs 2 --threads 2 | tee $(HANDOFF_WORK)/checks/timing_model.log
+
+# The committed views, copied from a hand-off built on the final layout
+views:
+	mkdir -p views
+	for view in $(VIEWS); do cp $(HANDOFF)/$$view views/$$view; done
