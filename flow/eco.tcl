@@ -1,10 +1,11 @@
-# Electrical ECO on the routed database
+# Electrical and hold ECO on the routed database
 #
 # Hold repair after global routing can leave a delay cell driving a long net
 # (the descriptor banks' shared write data crosses all eight banks), which
-# misses the slew limit at the slow corner. We time the routed layout with
-# extracted parasitics, let the resizer mend slew and capacitance, legalize
-# only the new and resized cells, and reroute the nets they touch.
+# misses the slew limit at the slow corner, and a few SRAM inputs short of
+# hold. We time the routed layout with extracted parasitics, let the resizer
+# mend slew, capacitance and hold, legalize only the new and resized cells,
+# and reroute the nets they touch.
 
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
@@ -43,6 +44,12 @@ foreach inst [$block getInsts] {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
+
+# Hold
+# The SRAM write-data pins want 55 ps of hold with their derate, and a few
+# of them fall short once the wires are extracted. They get delay cells here,
+# with a margin for the difference between this extraction and sign-off's.
+repair_timing -hold -hold_margin 5
 foreach inst $fixed {
   $inst setPlacementStatus LOCKED
 }
