@@ -6,7 +6,8 @@ Reads the global-route stage log of laypnr. Each global_route call there
 three ways: the full route prints its GRT-0096 table, whose
 Total row ends with the count of overflowing gcell edges; an incremental
 route that leaves overflow prints GRT-9010 with that count; one that leaves
-none prints neither. Any call that leaves overflow fails the check.
+none prints neither. Any call that leaves overflow fails the check, unless
+signoff/pending lists it with a count that is not exceeded.
 """
 
 import argparse
@@ -64,18 +65,28 @@ def main():
     if not results:
         fail("no global_route call in the log")
 
-    listed = False
+    # A listed row gives the count it allows as the first number of its reason.
+    listed = None
     if args.pending.is_file():
-        listed = any(line.split()[:1] == [KEY] for line in args.pending.read_text().splitlines())
+        for line in args.pending.read_text().splitlines():
+            words = line.split()
+            if words[:1] != [KEY]:
+                continue
+            match = re.search(r"\b(\d+)\b", line[len(KEY):])
+            if not match:
+                fail(f"the row {KEY} of {args.pending} gives no count: {line!r}")
+            listed = int(match.group(1))
 
     overflow = max(results)
     print(f"global routing: {len(results)} calls, overflow after each: {results}")
-    if overflow and not listed:
+    if overflow and listed is None:
         fail(f"global routing leaves up to {overflow} overflowing gcell edges")
+    if overflow and overflow > listed:
+        fail(f"global routing leaves up to {overflow} overflowing gcell edges, over the {listed} listed")
     if overflow:
-        print(f"PENDING: {overflow} overflowing gcell edges, listed in {args.pending}")
+        print(f"PENDING: {overflow} overflowing gcell edges, {listed} listed in {args.pending}")
         return
-    if listed:
+    if listed is not None:
         fail(f"no overflow is left, so the row {KEY} must leave {args.pending}")
     print("PASS: global routing ends with no overflow")
 
