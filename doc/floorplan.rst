@@ -109,12 +109,15 @@ pins.
    * - context banks 0, 1
      - 2
      - west, east
-     - 12.936
+     - 23.736
 
 The context banks are half a column wide and stand at the outer edges of
 their columns, so their channel is 26.6 um wide. It holds the request
-registers and the key logic, with 10.8 um of rows under the macros for the
-registers of the request pins. Spine 3 has only its two descriptor banks, and
+registers and the key logic, with 21.6 um of rows under the macros for the
+registers of the request pins and for the wires that cross the lane there.
+Over a macro only M6 runs east and west, so these rows carry most of the
+traffic between a lane's request channel, its search spine and the middle of
+the die (run record r5). Spine 3 has only its two descriptor banks, and
 the area below them joins the strip between the lanes, where the range cache
 and the write engine are placed. Spine 0 is empty below level 10, and in lane
 0 that area at the west edge takes the AHB-Lite slave and the token FIFO.

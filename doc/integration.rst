@@ -2,11 +2,165 @@ Vieques-IOMMU integration notes
 ===============================
 
 The I/O die places one ``vieques_iommu`` beside each of its four root
-complexes. Each instance is a hard block on M1 to M7, delivered with the views
-listed under `Hand-off`_, and needs the root complex's request, response and
-fault write channels on its south edge and the fabric's AHB-Lite port, clocks,
-resets and scan on its west edge. The ports and registers are specified in
-*Vieques-IOMMU interface*, and the design in *Vieques-IOMMU specification*.
+complexes. Each instance is a hard block on M1 to M7 of ASAP7, 361.26 by
+180.63 um, with the root complex's request, response and fault write channels
+on its south edge and the fabric's AHB-Lite port, clocks, resets and scan on
+its west edge. The chip owns every layer from V7 upwards, over the block as
+elsewhere, and joins the block's supplies from M8. The ports and registers
+are specified in *Vieques-IOMMU interface*, and the design in
+*Vieques-IOMMU specification*. Figures that change from run to run are
+collected under `Figures of run r4`_.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final layout into
+``build/handoff``, and ``make signoff`` runs it. The copies that the chip
+reads are committed under ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corners and modes
+     - content
+   * - GDS
+     -
+     - the routed block, with shapes on M1 to M7 only
+   * - LEF abstract
+     -
+     - pins, supply pins on the M7 straps, and an obstruction over the whole
+       outline on M1 to M7
+   * - Liberty timing models
+     - ``func`` and ``shift``, each at SS and at FF
+     - one model per mode and corner, each written in a session with that
+       corner alone
+   * - netlist
+     -
+     - the final Verilog netlist with the scan chains stitched
+   * - SPEF
+     - one file for SS and one for FF
+     - the extracted parasitics of the routed block, from the kit's own
+       extraction rules as sign-off uses them; the kit has a single RC
+       corner, so the two files are the same
+   * - SDC
+     - ``func`` and ``shift``
+     - the block's constraints, with every figure written in place
+   * - pin order
+     -
+     - each pin's edge, layer and position, as described under `Pins`_
+
+The timing models are written from constraints without the input driving
+cell, so that the chip's own drivers are not counted twice. The hand-off SDC
+of each mode holds every figure as a number, the clock arrival that the port
+budgets count from included, so it reads without the project's scripts.
+
+Boundary timing
+---------------
+
+``core_clk`` runs at 1.45 GHz (689.6 ps) and ``hclk`` at 400 MHz, and the two
+are asynchronous. Every budget below counts from the mean clock arrival at the
+port registers of its interface, not from the clock port, so the block's
+insertion delay is outside the budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - delay outside the block, max
+     - left inside the block
+   * - requests (``req_valid``, ``req_data`` in, ``req_ready`` out)
+     - ``core_clk``
+     - 275 ps each way
+     - 364.6 ps
+   * - responses (``rsp_*``)
+     - ``core_clk``
+     - 310 ps
+     - 329.6 ps
+   * - fault writes (``flt_valid``, ``flt_data`` out, ``flt_ready`` in)
+     - ``core_clk``
+     - 345 ps each way
+     - 294.6 ps
+   * - AHB-Lite (``ahb_*``)
+     - ``hclk``
+     - 1.25 ns each way
+     - 1.145 ns
+   * - ``hresetn``
+     - ``hclk``
+     - 1.0 ns (40% of the period)
+     - 1.395 ns
+   * - every port in ``shift`` (10 ns)
+     - both
+     - 4.0 ns (40% of the period)
+     - 5.9 ns
+
+The minimum delay is 0 on every port. Inputs are timed with a
+``BUFx4_ASAP7_75t_R`` driver and outputs with a 4 fF load, so a longer wire at
+the chip level needs a buffer near the pin. ``core_rst_n`` is asynchronous,
+enters a synchroniser in each domain and has no budget.
+
+The chip's registers on the far side of each interface must be clocked at
+the block's mean port-register arrival, so the chip's clock tree has to reach
+the block's clock ports earlier than those registers by the block's insertion
+delay. In other words the clock ports are sinks with the insertion delay given
+under `Figures of run r4`_, and any skew between the chip's registers and
+that mean comes out of the budgets above. Within the block, the port
+registers of each interface stay within 30 ps of their mean.
+
+Each timing model takes the clock at its port with no source latency, and
+every setup, hold and clock-to-output arc counts from that port. The block's
+insertion delay is therefore inside the arcs and must not be added again as
+latency at the top. The chip's cell derate applies to the model's arcs as to
+any cell, and ``core_rst_n``, which the models leave untimed, should be a
+false path at the top, as it is inside the block.
+
+Pins
+----
+
+The south edge carries, from west to east, request slot 0, response slot 0,
+the fault write channel, response slot 1 and request slot 1, 520 pins at a
+pitch of 0.648 um. Each bus runs LSB west and pins alternate between M3 and
+M5. This is the root complex's bit order, so its pins can line up under the
+block without crossing. The west edge carries 150 pins on M4 and M6 by turns,
+from 4.14 to 90 um above the die's bottom and in this order from the south:
+the scan ports, ``hresetn``, the AHB-Lite inputs, ``hclk``, the AHB-Lite
+outputs, ``core_rst_n`` and ``core_clk``. North and east carry no signal
+pins.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, 22 for ``VDD`` and 22 for ``VSS``.
+Each is 0.544 um wide and runs north to south over the core, from 2.151 to
+178.479 um. The ``VSS`` straps are centred at x = 6.16 um plus multiples of
+16.2 um, and each ``VDD`` strap lies 8.1 um east of its ``VSS`` strap. Below
+them the block has its own straps on M5 and M6 and rails on M1 and M2.
+
+The chip joins these pins from M8, which runs east to west in ASAP7, so its
+straps cross the block's M7 straps at right angles and need no alignment with
+them. V7 cuts at each crossing connect the two. In OpenROAD's grid generator
+this is a macro grid over the block's instances whose only step is the
+connection from M7 to M8. No chip via may land on M7 elsewhere over the
+block, because the block's own M7 signal wires lie under the obstruction.
+
+The block's static IR drop was measured with ideal supplies on its own M7
+pins. The 3% limit on each rail holds for the path from the chip's bumps to
+the block's cells, so the chip's own drop from its bumps to those pins adds to
+the block's figure and must stay within what is left, as given under
+`Figures of run r4`_.
+
+Placement and keep-out
+----------------------
+
+The chip places no cell within 2 um of the block's outline, the same row halo
+that the block keeps around its own macros. The block's own cells stay
+2.16 um inside its edge, so cells on either side are at least 4.16 um apart.
+Chip routing stays off M1 to M7 over the outline, which the abstract
+obstructs, and crosses the block on M8 and above. The block's SPEF was
+extracted with nothing above M7, so it misses the coupling from such wires to
+the block's M7 wires. Where the chip routes signals over the block, the
+block's top nets should be extracted again with them at the chip level.
 
 Resets
 ------
@@ -18,14 +172,21 @@ reserved for them would not retire if its transaction layer stayed up. The
 receiver of the fault write channel must be reset at the same time too,
 because ``flt_valid`` falls during a core reset without a handshake.
 
-The minimum lengths are those of *Vieques-IOMMU interface*, section "Resets":
+.. list-table::
+   :header-rows: 1
 
-- ``core_rst_n`` low for at least 32 ``core_clk`` cycles and at least 8
-  ``hclk`` cycles, with both clocks running,
-- ``hresetn`` low for at least 2 ``hclk`` cycles, released on an ``hclk``
-  rising edge as AMBA systems provide it.
+   * - reset
+     - low for at least
+     - release
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles and 8 ``hclk`` cycles, both clocks running
+     - any time, it is synchronised inside
+   * - ``hresetn``
+     - 2 ``hclk`` cycles
+     - on an ``hclk`` rising edge, as AMBA systems provide it
 
-At power-up we assert both resets, start both clocks and release the resets in
+The lengths are those of *Vieques-IOMMU interface*, section "Resets". At
+power-up we assert both resets, start both clocks and release the resets in
 either order once both lengths have passed. ``req_ready`` rises within 8
 ``core_clk`` cycles after ``core_rst_n`` rises, and ``STATUS[1]`` (core ready)
 within 4 ``hclk`` cycles. The root complex just waits for ``req_ready``.
@@ -156,65 +317,139 @@ The router drains at most one record every three ``core_clk`` cycles and waits
 while ``flt_ready`` is low. Records wait in the 128-record fault buffer
 meanwhile, and lookups never wait for them.
 
-Clocks and port budgets
------------------------
+Scan
+----
 
-``core_clk`` (1.45 GHz) and ``hclk`` (400 MHz) are asynchronous to each other.
-In scan shift both run at 10 ns with ``scan_en`` high, and the 16 chains run
-from ``scan_in`` to ``scan_out`` on the west edge. ``scan_en`` must be held
-low in functional mode. The port budgets are given in *Vieques-IOMMU
-specification*, section "Port budgets". The outside delay of each interface
-belongs to the chip and counts from the mean clock arrival at the block's
-port registers, so the block's insertion delay is not part of it. The Liberty
-views carry that insertion delay in their arcs. Inputs are timed with a
-``BUFx4_ASAP7_75t_R`` driver and outputs with a 4 fF load, so a longer wire at
-the top needs a buffer near the pin. ``core_rst_n`` is synchronised inside and
-has no timing requirement.
-
-Pin order
----------
-
-The south edge carries, from west to east, request slot 0, response slot 0,
-the fault write channel, response slot 1 and request slot 1. Each bus runs LSB
-west, pins alternate between M3 and M5, and the average pitch is 0.65 um.
-This is the root complex's bit order, so its pins can line up under the
-block without crossing. The west edge carries the AHB-Lite port, the clocks,
-the resets and scan. North and east carry no pins. The hand-off holds the pin
-order file (``pin_order``), which gives each pin's edge, layer and position.
-
-Hand-off
---------
+Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, all on the
+west edge. In shift mode both clocks run at 100 MHz (10 ns) with ``scan_en``
+high, and ``scan_en`` must be held low in functional mode, since it also
+opens every clock gate. The chain lengths below were traced on the netlist
+of run r4.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - the routed block, shapes on M1 to M7 only
-   * - LEF
-     - abstract with pins, obstructions on M1 to M7 and supply pins on the M7
-       straps
-   * - Liberty
-     - one timing model per corner (SS, TT and FF), from the ``func``
-       constraints
-   * - netlist
-     - the final Verilog netlist, scan chains stitched
-   * - SPEF
-     - the extracted parasitics of the routed block
-   * - SDC
-     - the constraints of the modes ``func`` and ``shift``
-   * - pin order
-     - ``pin_order``, described above
-   * - technology derivation script
-     - derives the seven-layer technology from the installed kit
+   * - chains
+     - clock
+     - flops each
+     - output
+   * - 0, 2, 3, 5, 6, 8, 9, 11, 12, 14
+     - ``core_clk``
+     - 1,324
+     - as shifted in
+   * - 1, 4, 7, 10, 13
+     - ``core_clk``
+     - 1,323
+     - inverted
+   * - 15
+     - ``hclk``
+     - 840
+     - as shifted in
 
-The Liberty views are written without the input driving cell, so that the
-chip's drivers are not counted twice. The macro timing views are typical
-only, so the SRAM paths in them are estimates derated by 10%.
+Every scan flop has only an inverting output, so a chain with an odd number
+of flops delivers the complement of what was shifted in, and the tester's
+patterns must allow for it. A full load takes 1,324 shift cycles, 13.2 us at
+100 MHz. The ``hclk`` chain is shorter because no chain mixes the clocks, and
+it sets no limit on the shift time.
 
-The technology derivation script removes M8, M9, V7 and V8 from the
-technology LEF, the cell and macro LEFs, and the routing and RC set-up.
-Nothing else changes, so the kit's DRC and LVS decks still apply. The chip
-must be built on the same derived technology. Its grid joins the block's
-supply pins on M7.
+Technology
+----------
+
+The block is built on a seven-layer version of the kit's ASAP7 platform. It
+is derived from the platform installed with the flow
+(``$FLOW_HOME/platforms/asap7``) by ``scripts/derive_technology.py``, which
+``make technology`` runs into ``build/platform/asap7_7m``. It can also be run
+by hand::
+
+  python3 scripts/derive_technology.py --kit $FLOW_HOME/platforms/asap7 \
+    --out build/platform/asap7_7m
+
+The script removes V7, M8, V8 and M9, and with them V9 and Pad, which stand
+on M9. It writes only files whose content changed, and a ``manifest.txt``
+that lists each file with its checksum and what was taken out of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - taken out
+   * - technology LEF
+     - the six layers, the vias ``VIA78``, ``VIA89`` and ``VIA9Pad``, and the
+       via rules ``M8_M7``, ``M9_M8`` and ``Pad_M9``
+   * - cell and macro LEFs
+     - shapes and vias on the six layers (the kit's files have none, so they
+       are copied unchanged)
+   * - track set-up (``make_tracks.tcl``)
+     - the tracks of M8, M9 and Pad
+   * - RC set-up (``setRC.tcl``)
+     - the via resistances of V7 and V8
+   * - extraction rules (``rcx_patterns.rules``)
+     - the pattern tables of metals 8 to 10, and those of lower metals that
+       have one of them as a neighbour, with the layer count set from 10 to 7
+   * - KLayout technology and layer properties
+     - the layer map entries, connections and symbols of the six layers, and
+       their display entries (GDS layers 75, 80, 85, 90 and 95)
+
+Nothing else changes. The Liberty, GDS, Verilog models and DRC deck are the
+kit's own folders, linked unchanged, and every other file is copied as it is.
+Because M1 to M7 keep the kit's rules exactly, the block's views read
+unchanged into a chip built on the kit's full stack. ``make check-technology``
+(``scripts/check_technology.py``) checks this on the derived platform. No file
+may name one of the six layers, and with their blocks and lines taken out of
+the kit's files every derived file must equal the kit's. A derived LEF with
+M8 left in, or with the M3 spacing changed, fails it.
+
+Estimates
+---------
+
+The SRAM macros have typical timing views only, so timing through them is
+derated by 10% instead of 5%, and every figure that rests on them is an
+estimate. This covers the setup slack of the SRAM search steps, hold into the
+SRAM inputs at FF (the worst hold path of r4 ends at a descriptor bank's write
+data), and the macro share of power and IR drop, which uses the specified
+macro powers of 2.0 mW for each ``fakeram_256x64``, 1.4 mW for each
+``fakeram7_128x64`` and 1.1 mW for each ``fakeram7_256x32``.
+
+Figures of run r4
+-----------------
+
+The figures come from the sign-off run r4, at SS (0.63 V, 100 C), TT and FF,
+with extracted parasitics and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - r4
+   * - mean clock arrival at the ``core_clk`` port registers, SS, TT, FF
+     -
+     - 313, 235, 192 ps
+   * - mean clock arrival at the ``hclk`` port registers, SS, TT, FF
+     -
+     - 234, 176, 144 ps
+   * - spread of the port registers about their mean, ``core_clk`` (SS)
+     - 30 ps
+     - 22.5 ps
+   * - spread of the port registers about their mean, ``hclk`` (SS)
+     - 30 ps
+     - 5.5 ps
+   * - static IR drop of the block on its own M7 pins, ``VDD`` (TT)
+     - 3%, shared with the chip
+     - 1.96% (13.7 mV)
+   * - static IR drop of the block on its own M7 pins, ``VSS`` (TT)
+     - 3%, shared with the chip
+     - 1.88% (13.2 mV)
+   * - IR drop left for the chip's grid down to the block's pins, ``VDD``
+       and ``VSS``
+     -
+     - 1.04% and 1.12%
+   * - power on the sustained workload, TT
+     -
+     - 268 mW
+   * - setup slack, ``func`` at SS
+     - at least 0
+     - +13.1 ps
+   * - hold slack, worst corner (FF)
+     - at least 0
+     - +8.6 ps

@@ -521,10 +521,12 @@ under its lane.
    * - total
      - 520
 
-Each bus runs LSB west, and pins alternate between M3 and M5. At an average
-pitch of 0.65 um the 520 pins span 337.4 um, which fits the 340 to 344 um
-south edge expected at RTL freeze. Pins on one layer are then 1.3 um apart,
-about 36 M3 tracks or 27 M5 tracks. The west edge carries the AHB-Lite port,
+Each bus runs LSB west, and pins alternate between M3 and M5. A request
+slot's 130 pins stand 0.192 um apart under its lane's context channel, so its
+bits run straight north into the lane, and the 260 response and fault pins
+share the 110 um between the two slots. Run r5 moved the pins there from an
+even spread over the whole edge, which had sent the request bits up to 80 um
+along the edge. The west edge carries the AHB-Lite port,
 the clocks, the resets and scan, 150 pins on a 170 um edge. North and east
 face SerDes and carry no pins. The pin order is written by a script from the
 port list in *Vieques-IOMMU interface*.
@@ -689,6 +691,24 @@ The RTL is frozen at commit ``888eaf2``, the last change under ``rtl/`` and
 lines and branches), and the outline was set to 62% utilization from the
 measured area. A later change of the RTL needs a reason from a report, a
 review or a failing test, and is recorded with it.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``073a6a1``
+     - the request word is taken whenever its slot is ready, and
+       ``flt_ready`` no longer enables the fault router's advance registers
+     - r4's worst setup path ran from ``req_valid`` through a cone of about
+       400 cells into the input word (``runs/paths.rst``)
+   * - ``073a6a1``
+     - the lane assertions start at the end of the first reset
+     - two random start states fired them before any reset (bench runs
+       ``resets`` with start seeds 22 and 122)
+
+The outline stays as set at the freeze.
 
 Sign-off plan
 -------------

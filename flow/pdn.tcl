@@ -18,7 +18,7 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -pitch 2.7 -spacing 1.23 -offset 0.6
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -pitch 21.6 -spacing 10.512 -offset 2.4
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -pitch 10.8 -spacing 5.112 -offset 2.4
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch 16.2 -spacing 7.556 -offset 4.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}

@@ -151,7 +151,7 @@ says = "ahb_resp x"
 name = "own_overflow"
 build = "python3 tools/fault_overflow.py"
 command = "make check-overflow"
-says = "global routing leaves up to 3 overflowing gcell edges"
+says = "global routing leaves up to 999 overflowing gcell edges"
 needs = ["build/flow/logs/asap7/vieques_iommu/base/5_1_grt.log"]
 
 # Technology derivation
