@@ -702,7 +702,7 @@ review or a failing test, and is recorded with it.
      - the request word is taken whenever its slot is ready, and
        ``flt_ready`` no longer enables the fault router's advance registers
      - r4's worst setup path ran from ``req_valid`` through a cone of about
-       400 cells into the input word (``runs/paths.rst``)
+       400 cells into the input word (``runs/r5_paths.rst``)
    * - ``073a6a1``
      - the lane assertions start at the end of the first reset
      - two random start states fired them before any reset (bench runs

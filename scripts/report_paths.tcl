@@ -217,6 +217,8 @@ puts $table "group\tcheck\trank\tstartpoint\tendpoint\tslack_ps\tcell_ps\twire_p
 set report [open $out/paths_$corner.rpt w]
 puts $report "func $check at $corner, $per_group worst paths of each group, one per endpoint, scan inputs aside"
 puts $report [format "session worst $side slack %.2f ps, sign-off %.2f ps, %.2f ps apart" $worst_ps $signoff_ps $apart_ps]
+set block_worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+puts $report "block's worst path: [get_full_name [get_property $block_worst startpoint]] -> [get_full_name [get_property $block_worst endpoint]]"
 puts $report "\n     slack    cell    wire  (ps)"
 set empty {}
 set group_worst {}
