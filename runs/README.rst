@@ -3,9 +3,11 @@ Layout runs
 
 Each row is a run of the whole flow on the full-size design, judged by the
 sign-off command. Slack is the sign-off's, with extracted parasitics, at the
-worst corner of either mode. Overflow is the global router's final count of overflowing gcell edges, which detailed routing then cleared, and DRC counts
-the router's violations and the KLayout deck's markers beyond a stock
-block's. Area is the placed standard-cell area without taps, fill and
+worst corner of either mode. Overflow is the global router's count of
+overflowing gcell edges after its first full route, which detailed routing
+then cleared, and DRC counts the router's violations and the KLayout deck's
+markers beyond a stock block's. The trials of r5, which went no further than
+the flow, are in its record. Area is the placed standard-cell area without taps, fill and
 decap cells; the 43 macros add 25,722 um2. Each run that decided something
 has a record beside this table.
 
@@ -62,3 +64,14 @@ has a record beside this table.
      - 0
      - 13,098
      - ``r4_clean_signoff.rst``
+   * - r5
+     - 361.26 x 180.63
+     - GDS, ECO, whole sign-off: every check passed but the committed views,
+       which were copied from this run's hand-off after it
+     - +6.7
+     - 0
+     - +5.9
+     - 36
+     - 0
+     - 13,382
+     - ``r5_routing_room.rst``, ``r5_paths.rst``
