@@ -9,7 +9,7 @@ its west edge. The chip owns every layer from V7 upwards, over the block as
 elsewhere, and joins the block's supplies from M8. The ports and registers
 are specified in *Vieques-IOMMU interface*, and the design in
 *Vieques-IOMMU specification*. Figures that change from run to run are
-collected under `Figures of run r4`_.
+collected under `Figures of run r5`_.
 
 Hand-off views
 --------------
@@ -104,7 +104,7 @@ The chip's registers on the far side of each interface must be clocked at
 the block's mean port-register arrival, so the chip's clock tree has to reach
 the block's clock ports earlier than those registers by the block's insertion
 delay. In other words the clock ports are sinks with the insertion delay given
-under `Figures of run r4`_, and any skew between the chip's registers and
+under `Figures of run r5`_, and any skew between the chip's registers and
 that mean comes out of the budgets above. Within the block, the port
 registers of each interface stay within 30 ps of their mean.
 
@@ -148,7 +148,7 @@ The block's static IR drop was measured with ideal supplies on its own M7
 pins. The 3% limit on each rail holds for the path from the chip's bumps to
 the block's cells, so the chip's own drop from its bumps to those pins adds to
 the block's figure and must stay within what is left, as given under
-`Figures of run r4`_.
+`Figures of run r5`_.
 
 Placement and keep-out
 ----------------------
@@ -324,7 +324,7 @@ Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, all on the
 west edge. In shift mode both clocks run at 100 MHz (10 ns) with ``scan_en``
 high, and ``scan_en`` must be held low in functional mode, since it also
 opens every clock gate. The chain lengths below were traced on the netlist
-of run r4.
+of run r5 (the same as r4).
 
 .. list-table::
    :header-rows: 1
@@ -405,15 +405,15 @@ Estimates
 The SRAM macros have typical timing views only, so timing through them is
 derated by 10% instead of 5%, and every figure that rests on them is an
 estimate. This covers the setup slack of the SRAM search steps, hold into the
-SRAM inputs at FF (the worst hold path of r4 ends at a descriptor bank's write
-data), and the macro share of power and IR drop, which uses the specified
+SRAM inputs at FF (the ECO of r5 pads a descriptor bank's write data to meet
+it), and the macro share of power and IR drop, which uses the specified
 macro powers of 2.0 mW for each ``fakeram_256x64``, 1.4 mW for each
 ``fakeram7_128x64`` and 1.1 mW for each ``fakeram7_256x32``.
 
-Figures of run r4
+Figures of run r5
 -----------------
 
-The figures come from the sign-off run r4, at SS (0.63 V, 100 C), TT and FF,
+The figures come from the sign-off run r5, at SS (0.63 V, 100 C), TT and FF,
 with extracted parasitics and 5% OCV.
 
 .. list-table::
@@ -421,19 +421,19 @@ with extracted parasitics and 5% OCV.
 
    * - figure
      - limit
-     - r4
+     - r5
    * - mean clock arrival at the ``core_clk`` port registers, SS, TT, FF
      -
-     - 313, 235, 192 ps
+     - 352, 258, 205 ps
    * - mean clock arrival at the ``hclk`` port registers, SS, TT, FF
      -
-     - 234, 176, 144 ps
+     - 191, 144, 118 ps
    * - spread of the port registers about their mean, ``core_clk`` (SS)
      - 30 ps
-     - 22.5 ps
+     - 12.1 ps
    * - spread of the port registers about their mean, ``hclk`` (SS)
      - 30 ps
-     - 5.5 ps
+     - 5.6 ps
    * - static IR drop of the block on its own M7 pins, ``VDD`` (TT)
      - 3%, shared with the chip
      - 1.96% (13.7 mV)
@@ -446,10 +446,10 @@ with extracted parasitics and 5% OCV.
      - 1.04% and 1.12%
    * - power on the sustained workload, TT
      -
-     - 268 mW
+     - 268.9 mW
    * - setup slack, ``func`` at SS
      - at least 0
-     - +13.1 ps
+     - +6.7 ps
    * - hold slack, worst corner (FF)
      - at least 0
-     - +8.6 ps
+     - +5.9 ps
