@@ -75,3 +75,14 @@ has a record beside this table.
      - 0
      - 13,382
      - ``r5_routing_room.rst``, ``r5_paths.rst``
+   * - r6
+     - 361.26 x 180.63
+     - release 1.0: GDS, ECO, whole sign-off with the release bars from a
+       clean checkout of ``a03ab6c``: SIGNOFF PASS
+     - +6.7
+     - 0
+     - +5.9
+     - 36
+     - 0
+     - 13,382
+     - ``r6_release.rst``
