@@ -301,8 +301,8 @@ activity of the real workload and for the lower supply at SS. The figures rest
 on typical-only SRAM views and an assumed activity, so they are estimates.
 Sign-off then measured the drop at the workload's own activity (268 mW at TT,
 with the specified macro powers added): 1.96% on VDD, worst at a level-6
-macro of lane 1, and 1.88% on VSS, worst at the fault buffer (runs r3 and
-r4).
+macro of lane 1, and 1.88% on VSS, worst at the fault buffer (runs r3 to
+r6; the r5 layout gave the same figures).
 
 Clock tree
 ----------
@@ -323,13 +323,13 @@ beside the pin, so the macro is clocked with the flops around it. The leaves
 are chosen among buffers that descend from the clock port through buffers
 alone, so no SRAM hangs behind a clock gate.
 
-On the current netlist the tree reaches the flops of ``core_clk`` in 333 to
-353 ps and those of ``hclk`` in 221 to 229 ps at SS, with slews of 59 ps at
-most at the registers. The port registers of each interface arrive within
-8 ps of their mean, against the 30 ps allowed. Sign-off, with extracted
-parasitics, measured a mean arrival of 313 ps at SS, 22.5 ps between the
-latest ``core_clk`` port register and that mean, and 33 ps of clock slew at
-TT (runs r3 and r4).
+On the r5 netlist the tree reaches the flops of ``core_clk`` in 382 to
+406 ps and those of ``hclk`` in 211 to 216 ps at SS, by the tree builder's
+estimate, with slews of 60 ps at most at the registers. Sign-off, with
+extracted parasitics, measured a mean arrival of 352 ps at SS at the
+``core_clk`` port registers, 12.1 ps between the latest of them and that
+mean against 34.5 ps allowed, and 41 ps of clock slew at TT (runs r5 and
+r6). On r4 the tree was about 30 ps shorter (313 ps mean arrival).
 
 Each SRAM input that misses the flow's hold margin after the tree gets one
 delay cell (HB1 to HB4, chosen by the miss) right at its pin, ahead of the
