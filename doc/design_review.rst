@@ -188,3 +188,114 @@ at 0.65 um average pitch, and the steps of the range cache each having a whole
 cycle. A core reset in mid-traffic drops accepted requests without a response.
 That is intended, and *Vieques-IOMMU integration notes* require the root
 complex's transaction layer to be reset with the block.
+
+Queue state of release 1.1
+--------------------------
+
+The change of the fault router's queue state (*Vieques-IOMMU
+specification*, section "Queue state") was reviewed in the same way before
+the RTL was changed, by a reviewer who had only the requirements, the
+specification and the interface. The reviewer worked cases of four drops in
+one cycle, drops racing a configure, a full queue while ``flt_ready`` is
+low, a reset in the middle of a drop, status tokens against advances and
+drops, and the busy bound. Three of the serious findings were rules that the
+release 1.0 logic already follows but that the text under review left out.
+The specification now states them, and the fault router's own testbench
+(``make test-router``, runs listed in ``tests/cases/router.txt``) has a test
+for each finding. Its runs pass on release 1.0's router and on release
+1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Q1
+     - Queue 3 has head 5 and tail 3, record A waits on the channel at entry
+       3 with ``flt_ready`` low, and record B for queue 3 reads the queue
+       word before A's handshake. B keeps tail 3, is sent to entry 3 with
+       A's phase and overwrites A, and no drop is counted.
+     - serious
+     - The check reads the queue word only while the write channel is empty,
+       and takes the advanced tail and phase from the advance registers in
+       the cycle after a handshake. Release 1.0 did so already; the text now
+       says it.
+     - ``+test=stall`` (stalls of 0 to 6 cycles, head 5 and head 0)
+   * - Q2
+     - The interface's queue 5 example with the handshake one or more cycles
+       after the configure: the advance writes tail 4, and the next record
+       goes to 0x1_2345_67C0 instead of 0x1_2345_6780.
+     - serious
+     - A record on the channel carries a live bit that a configure of its
+       queue clears in any cycle while it waits, and a handshake advances
+       only with the bit set (release 1.0 logic, now in the text).
+     - ``+test=live`` (handshake 0, 1, 2, 3 and 10 cycles after)
+   * - Q3
+     - A configure applied between the check's read of the queue word and
+       its send. The record goes out with the old tail and phase, or is
+       dropped for a queue that the configure has just set up.
+     - serious
+     - A token that writes the queue words holds the check for both write
+       cycles and makes it read words 0 and 1 and the queue word again
+       (release 1.0 logic, now in the text).
+     - ``+test=check`` (token 20 cycles before to 3 after the record)
+   * - Q4
+     - A head update that frees a full queue lands between the check's read
+       of word 1 and its decision, and the record is dropped although there
+       is room.
+     - moderate
+     - Covered by the rule of Q3, since a head update also writes the words.
+     - ``+test=check`` (head update freeing and filling a queue)
+   * - Q5
+     - ``hresetn`` alone while a status token is in the token FIFO. The
+       interface does not say whether the snapshot that the token takes
+       afterwards sets ``STATUS[2]`` for a queue that ``QSEL`` no longer
+       names.
+     - moderate
+     - Open. The ``hclk`` side is unchanged in release 1.1, and the case is
+       about the interface's wording of a token in flight across an
+       ``hclk`` reset, not about the queue state.
+     - none
+   * - Q6
+     - The interface gives no window for "a record dropped while a configure
+       token for its queue is being applied", so a model cannot bound the
+       count.
+     - minor
+     - The specification now says that the drops registered up to the
+       configure's first write cycle are cleared and later ones counted,
+       and that a drop shows in the count at most two cycles after it
+       happens. The testbench accepts exactly that window.
+     - ``+test=race`` (drops 5 cycles before to 5 after)
+   * - Q7
+     - A status token in the same cycle as an advance or a drop of its
+       queue: no rule says whether the snapshot includes them.
+     - minor
+     - The specification now says that the snapshot holds the word as it
+       stood before the edge at which the token is applied.
+     - ``+test=status``
+   * - Q8
+     - The rejected single read-modify-write was argued with 2 1/3 drops a
+       cycle sustained. Over a long time the figure is 2, since each record
+       is dropped at most once and the lanes make two a cycle.
+     - minor
+     - The text now gives 2 a cycle sustained, 4 in one cycle and 2 1/3 for
+       about 380 cycles while the buffer drains. The conclusion stands.
+     - ``+test=sum``, ``+test=drop4``
+   * - Q9
+     - "An advance writes the tail and phase that the record was sent with"
+       reads as writing the old tail back, and says nothing of an advance
+       and drops of one queue in one cycle.
+     - minor
+     - The text now gives each field's next value.
+     - ``+test=merge``
+
+Cases settled without a finding: four drops in one cycle to one queue add 4
+and saturate at ``0xFFFF`` from ``0xFFFE`` (``+test=drop4``,
+``+test=saturate``), a core reset with drop events in flight leaves every
+count at 0 (``+test=reset``), and the busy bound is unchanged, because a
+queue token takes the word port and the read port ahead of the check
+(``+test=busy``).

@@ -311,7 +311,8 @@ The rest of the storage is in flops. Tree levels 0 to 4 hold 31 nodes of 61
 bits in each lane, 1,891 flops, cleared to invalid by core reset. The range
 cache holds 16 entries of 123 bits, 1,968 flops. The fault router keeps 35
 bits for each of the 64 queues (tail, phase, overflow flag, drop count and
-configured flag), 2,240 flops.
+configured flag), 2,240 flops, in a register file with one read port
+(section "Queue state").
 
 Table writes and ordering
 -------------------------
@@ -374,6 +375,91 @@ can overwrite a head that software has moved, and software needs no tail to
 write a head. A record that finds its lane queue, the buffer or its guest
 queue full, or its queue not configured, is dropped and counted against its
 queue. The rules are in *Vieques-IOMMU interface*, section "Fault records".
+
+Queue state
+~~~~~~~~~~~
+
+Release 1.1 changes how the router holds the state of its 64 queues, with no
+change at any port or in any rule of *Vieques-IOMMU interface*. Release 1.0
+gave every queue its own copy of all the logic that touches its state: four
+comparators on the four drop-event buses, a registered three-bit count of its
+drops, a 17-bit saturating adder, the tail and phase update and a clock gate,
+and read the 64 states through two 64-way selects, 18 bits for the record in
+the check stage and 35 bits for a status snapshot. Placement spread these
+2,432 flops and their selects over the south of lane 0, where they carried
+84% of the M2 and M4 demand at the hot spot of global routing (run record
+r5).
+
+In release 1.1 the 64 state words form a register file of flops next to the
+router's macros, 35 bits each: tail (16 bits), phase, overflow flag,
+configured flag and drop count (16 bits).
+
+- **One read port.** Its address is the queue of the status token while that
+  token is applied (``status_now``), and the queue of the record in the check
+  stage otherwise. The snapshot takes all 35 bits in the cycle in which the
+  token is applied, as in release 1.0, so the busy bound of the interface is
+  unchanged. The check stage registers the tail, phase and configured flag
+  from the same port. It does so only in a cycle without a status token, so a
+  status token delays the check by one cycle at most; the check already
+  waits for any cycle in which a token writes the queue words.
+- **Drop-event merge.** The four drop sources of a cycle (the two lane
+  queues, a full fault buffer and a failed check) are registered in one place
+  as four pairs of a valid bit and a queue number, 28 flops. In the next
+  cycle each queue adds the number of registered events that name it, 0 to
+  4, to its drop count, saturating at ``0xFFFF``, and sets its overflow flag
+  if that number is not 0. This replaces the 64 registered three-bit counts
+  (192 flops) and keeps the timing of release 1.0: a drop shows in the drop
+  count two cycles after the event.
+- **Updates.** Each queue's word is written through one clock gate, enabled
+  by a configure of that queue, an advance of that queue, a registered drop
+  event that names it, or reset. Reset comes first, then a configure, then
+  an advance and the drops. A configure is applied in the first of its
+  token's two queue-word writes. It sets the configured flag and the phase
+  to 1, clears the tail, and loads the drop count and overflow flag from the
+  registered events of that cycle alone, so the drops registered in the same
+  cycle count after the configure and the earlier ones are cleared with it.
+  An advance sets the tail to the sent tail plus one, modulo ``2**s``, and
+  inverts the phase if that is 0. In the same cycle the drop count becomes
+  the sum of the count and the queue's ``n`` registered events, kept to 17
+  bits and saturated at ``0xFFFF``, and the overflow flag is set if ``n`` is
+  not 0.
+
+The check stage and the fault write channel follow three rules that make a
+record see its queue either wholly before or wholly after a token or a
+handshake. They are those of release 1.0, written out here because the
+read port now serves the snapshot too.
+
+- The check reads the queue word only while the fault write channel is empty,
+  so a record never reads a tail that a waiting record is about to advance.
+  In the cycle after a handshake, when the advance is being written, the
+  check takes the advanced tail and phase from the advance registers instead
+  of from the read port.
+- A token that writes the queue words (configure or head update) holds the
+  check for both of its write cycles, and a record in the check stage then
+  reads words 0 and 1 again and selects its queue word again before it may
+  be sent. A configure is thus never applied between a record's check and
+  its send, and a record that is not yet on the channel always sees either
+  the old words and state or the new ones.
+- A record on the channel carries a live bit, set when it is sent and cleared
+  by a configure of its queue in any cycle while it waits. Its handshake
+  advances the tail only if the bit is still set, so a record sent before a
+  configure leaves the new queue's tail and phase alone, as the interface
+  requires.
+
+A snapshot holds the queue word as it stood before the edge at which the
+token is applied. An advance or drop written at that edge is not in it, and a
+drop shows in the drop count at most two cycles after the record is dropped.
+
+A single read-modify-write of one queue's counters a cycle was considered and
+rejected. Each record is dropped at most once and the lanes make at most two
+records a cycle, so drops arrive at up to two a cycle for as long as traffic
+lasts, up to four in one cycle, and each may name another queue. While the
+buffer drains 128 records of unconfigured queues, one in three cycles, the
+rate is 2 1/3 for about 380 cycles. One update a cycle would need an event
+buffer without bound, or lose counts, against the rule that each dropped
+record adds one to its queue's count. Each queue therefore keeps its own
+saturating adder, fed from the merged events instead of from four
+comparators and a count register of its own.
 
 Resets
 ------
