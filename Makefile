@@ -13,7 +13,7 @@ HANDOFF = $(BUILD)/handoff
 include tools/flow.mk
 
 .PHONY: technology synth floorplan place cts route eco final flow early equivalence bench signoff handoff \
-  lanes1 xcheck checks picture
+  lanes1 test-router xcheck checks picture
 
 # Content hashes
 # A stage runs again only when the content of its inputs changes or its
@@ -112,6 +112,10 @@ bench:
 lanes1:
 	bash tb/run_bench.sh --lanes1
 
+# Directed runs of the fault router alone, listed in tests/cases/router.txt
+test-router:
+	bash tools/run_router_bench.sh -j 4
+
 xcheck:
 	$(run_xcheck)
 
@@ -194,7 +198,7 @@ signoff: final
 # of sign-off on the routed design (open items would be listed in
 # signoff/pending), the own target checks and equivalence of the routed
 # netlist with the RTL. .ci/run calls the steps one by one and counts them.
-CI_FUNCTION_STEPS = test-function lanes1
+CI_FUNCTION_STEPS = test-function bench lanes1 test-router
 CI_LAYOUT_STEPS = flow test-early test-layout test-overflow checks equivalence
 TEST_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
