@@ -309,9 +309,9 @@ the figures that rest on them are estimates.
 
 The rest of the storage is in flops. Tree levels 0 to 4 hold 31 nodes of 61
 bits in each lane, 1,891 flops, cleared to invalid by core reset. The range
-cache holds 16 entries of 123 bits, 1,968 flops. The fault router keeps 35
+cache holds 16 entries of 123 bits, 1,968 flops. The fault router keeps 34
 bits for each of the 64 queues (tail, phase, overflow flag, drop count and
-configured flag), 2,240 flops, in a register file with one read port
+configured flag), 2,176 flops, in a register file with one read port
 (section "Queue state").
 
 Table writes and ordering
@@ -391,8 +391,9 @@ the check stage and 35 bits for a status snapshot. Placement spread these
 r5).
 
 In release 1.1 the 64 state words form a register file of flops next to the
-router's macros, 35 bits each: tail (16 bits), phase, overflow flag,
-configured flag and drop count (16 bits).
+router's macros, 34 bits each: tail, phase, overflow flag, configured flag
+and drop count (16 bits). The tail is read as 16 bits, but a queue has at
+most ``2**15`` entries, so its top bit is always 0 and is not stored.
 
 - **One read port.** Its address is the queue of the status token while that
   token is applied (``status_now``), and the queue of the record in the check
@@ -412,7 +413,10 @@ configured flag and drop count (16 bits).
   count two cycles after the event.
 - **Updates.** Each queue's word is written through one clock gate, enabled
   by a configure of that queue, an advance of that queue, a registered drop
-  event that names it, or reset. Reset comes first, then a configure, then
+  event that names it, or reset. Each queue compares the six-bit queue
+  number of a configure and of an advance with its own, in place of the
+  64-bit one-hot register that release 1.0 ran across all queues for a
+  configure. Reset comes first, then a configure, then
   an advance and the drops. A configure is applied in the first of its
   token's two queue-word writes. It sets the configured flag and the phase
   to 1, clears the tail, and loads the drop count and overflow flag from the

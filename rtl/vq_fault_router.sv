@@ -49,7 +49,6 @@ module vq_fault_router (
   logic                  token_write;
   logic                  token_done;
   logic                  configure_now;
-  logic [63:0]           configure_select_q;
   logic                  status_now;
   logic                  snap_ack_c;
   logic                  snap_toggle_q;
@@ -72,7 +71,6 @@ module vq_fault_router (
     token_kind_q <= tok.kind;
     token_queue_q <= tok.index[5:0];
     token_payload_q <= tok.payload;
-    configure_select_q <= (tok.kind == TOK_QUEUE_CONFIG) ? (64'd1 << tok.index[5:0]) : 64'd0;
   end
 
   vq_sync #(.WIDTH(1)) u_snap_ack_sync (
@@ -111,7 +109,9 @@ module vq_fault_router (
     end
   end
 
-  // queue state flops
+  // queue state file
+  // One word a queue, written through the queue's own clock gate and read
+  // through one port, which a status token takes ahead of the check stage.
   logic [QUEUES-1:0]        configured;
   logic [QUEUES-1:0]        phase;
   logic [QUEUES-1:0]        overflow;
@@ -127,48 +127,53 @@ module vq_fault_router (
   // drop events: lane 0, lane 1, buffer full, queue check
   logic [3:0]       drop_event;
   logic [3:0][5:0]  drop_event_queue;
+  logic [3:0]       merge_valid_q;
+  logic [3:0][5:0]  merge_queue_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_valid_q <= '0;
+    end else begin
+      merge_valid_q <= drop_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_queue_q <= drop_event_queue;
+  end
 
   for (genvar i = 0; i < QUEUES; i++) begin : g_queue
     logic        queue_clk;
     logic        configure_hit;
     logic        advance_hit;
     logic [2:0]  drop_count;
-    logic [2:0]  drop_count_q;
     logic [16:0] drop_sum;
     logic [15:0] drop_base;
     logic        configured_q;
     logic        phase_q;
     logic        overflow_q;
-    logic [15:0] tail_q;
+    logic [14:0] tail_q;
     logic [15:0] drops_q;
 
-    assign configure_hit = configure_now && configure_select_q[i];
+    assign configure_hit = configure_now && (token_queue_q == i[5:0]);
     assign advance_hit = advance_q && (advance_queue_q == i[5:0]);
 
-    // drops of this queue, counted a cycle after the events
+    // drops of this queue among the merged events
     always_comb begin
       drop_count = '0;
       for (int k = 0; k < 4; k++) begin
-        if (drop_event[k] && (drop_event_queue[k] == i[5:0])) begin
+        if (merge_valid_q[k] && (merge_queue_q[k] == i[5:0])) begin
           drop_count = drop_count + 3'd1;
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        drop_count_q <= '0;
-      end else begin
-        drop_count_q <= drop_count;
-      end
-    end
-
     assign drop_base = configure_hit ? 16'd0 : drops_q;
-    assign drop_sum = {1'b0, drop_base} + {14'd0, drop_count_q};
+    assign drop_sum = {1'b0, drop_base} + {14'd0, drop_count};
 
     vq_clock_gate u_queue_gate (
       .clk         (clk),
-      .enable      (configure_hit || advance_hit || (drop_count_q != 3'd0) || rst),
+      .enable      (configure_hit || advance_hit || (drop_count != 3'd0) || rst),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
@@ -186,13 +191,13 @@ module vq_fault_router (
           configured_q <= 1'b1;
           phase_q <= 1'b1;
           tail_q <= '0;
-          overflow_q <= drop_count_q != 3'd0;
+          overflow_q <= drop_count != 3'd0;
         end else begin
           if (advance_hit) begin
-            tail_q <= advance_tail_q;
+            tail_q <= advance_tail_q[14:0];
             phase_q <= phase_q ^ advance_wrap_q;
           end
-          if (drop_count_q != 3'd0) begin
+          if (drop_count != 3'd0) begin
             overflow_q <= 1'b1;
           end
         end
@@ -203,9 +208,20 @@ module vq_fault_router (
     assign configured[i] = configured_q;
     assign phase[i] = phase_q;
     assign overflow[i] = overflow_q;
-    assign tail[i] = tail_q;
+    // A queue has at most 2**15 entries, so the tail's top bit is always 0
+    // and is not stored.
+    assign tail[i] = {1'b0, tail_q};
     assign drops[i] = drops_q;
   end
+
+  // read port
+  logic [5:0]  check_queue;
+  logic [5:0]  read_queue;
+  logic [34:0] read_word;
+
+  assign read_queue = status_now ? token_queue_q : check_queue;
+  assign read_word = {drops[read_queue], configured[read_queue], overflow[read_queue],
+                      phase[read_queue], tail[read_queue]};
 
   // status snapshot, held until the hclk side has taken it
   always_ff @(posedge clk) begin
@@ -214,8 +230,7 @@ module vq_fault_router (
       snap_q <= '0;
     end else if (status_now) begin
       snap_toggle_q <= !snap_toggle_q;
-      snap_q <= {drops[token_queue_q], configured[token_queue_q], overflow[token_queue_q],
-                 phase[token_queue_q], tail[token_queue_q]};
+      snap_q <= read_word;
     end
   end
 
@@ -357,7 +372,6 @@ module vq_fault_router (
   logic [15:0]            check_head_q;
   logic [3:0]             check_size_q;
   logic                   check_clk;
-  logic [5:0]             check_queue;
   logic                   check_read;
   logic                   check_select;
   logic                   check_fire;
@@ -376,10 +390,11 @@ module vq_fault_router (
   // port order: token writes, check stage rereads, lookup stage reads
   assign check_read = check_valid_q && !token_write
                       && ((check_state_q == C_REREAD0) || (check_state_q == C_REREAD1));
-  // The queue flops are selected a cycle before the fire. With the write
-  // channel empty no handshake can move a tail in between.
+  // The queue word is selected a cycle before the fire. With the write
+  // channel empty no handshake can move a tail in between, and a status
+  // token takes the read port first.
   assign check_select = check_valid_q && ((check_state_q == C_WORD1) || (check_state_q == C_READY))
-                        && !flt_valid_q && !token_write;
+                        && !flt_valid_q && !token_write && !status_now;
   assign check_fire = check_valid_q && (check_state_q == C_FIRE) && !token_write;
   assign check_free = !check_valid_q || check_fire;
   assign lookup_read0 = lookup_valid_q && (lookup_step_q == 2'd0) && !token_write && !check_read;
@@ -505,12 +520,12 @@ module vq_fault_router (
 
   always_ff @(posedge clk) begin
     if (check_select) begin
-      select_tail_q <= tail[check_queue];
-      select_phase_q <= phase[check_queue];
-      select_configured_q <= configured[check_queue];
+      select_tail_q <= read_word[15:0];
+      select_phase_q <= read_word[16];
+      select_configured_q <= read_word[18];
       if (advance_q && (advance_queue_q == check_queue)) begin
         select_tail_q <= advance_tail_q;
-        select_phase_q <= phase[check_queue] ^ advance_wrap_q;
+        select_phase_q <= read_word[16] ^ advance_wrap_q;
       end
     end
   end
