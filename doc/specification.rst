@@ -797,6 +797,13 @@ review or a failing test, and is recorded with it.
      - the lane assertions start at the end of the first reset
      - two random start states fired them before any reset (bench runs
        ``resets`` with start seeds 22 and 122)
+   * - ``e50d37a``
+     - the fault router's queue state is a register file with one read
+       port, one drop-event merge register and a configure matched by
+       queue number (section "Queue state")
+     - the router's queue registers and selects carried 84% of the M2 and
+       M4 demand at the hot spot of r5's global routing
+       (``runs/r5_routing_room.rst``)
 
 The outline stays as set at the freeze.
 
