@@ -3,6 +3,16 @@
 # proves netlists against the RTL.
 
 LAYPNR = /usr/local/bin/laypnr
+
+# laypnr's hold repair pads ends that meet the margin narrowly, unless told
+# to pad only those that miss. The layout hooks add these arguments to every
+# hold repair.
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
+# Its setup repair sizes every cell of the block at once unless held to a few
+# cells at a time, and may rebuild logic or move cells. The ECO stage's setup
+# repair adds these arguments.
+export SETUP_ECO_ARGS = -few_cells -skip_remap -skip_cell_moves
 MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
 
 # Libraries of each corner, standard cells first
@@ -71,7 +81,8 @@ endef
 define flow_eco
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb
 	mkdir -p $(FLOW_WORK)/reports/asap7/vieques_iommu/base $(FLOW_WORK)/logs/asap7/vieques_iommu/base
-	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  FUNC_SDC_FILE=constraints/vieques_iommu_func.sdc \
 	  REPORTS_DIR=$(FLOW_WORK)/reports/asap7/vieques_iommu/base \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  $(LAYPNR) -threads $(ECO_THREADS) -exit -no_init flow/eco.tcl \
