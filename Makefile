@@ -13,7 +13,7 @@ HANDOFF = $(BUILD)/handoff
 include tools/flow.mk
 
 .PHONY: technology synth floorplan place cts route eco final flow early equivalence bench signoff handoff \
-  lanes1 test-router xcheck checks picture
+  lanes1 test-router xcheck checks picture hold-cells
 
 # Content hashes
 # A stage runs again only when the content of its inputs changes or its
@@ -66,7 +66,7 @@ ECO_THREADS = 6
 ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 eco: route
-	$(call stage,eco,route,flow/eco.tcl,$(FLOW_RESULTS)/5_route_base.odb)
+	$(call stage,eco,route,flow/eco.tcl flow/port_buffers.tcl $(FUNC_SDC),$(FLOW_RESULTS)/5_route_base.odb)
 
 final: eco
 	$(call stage,final,eco,,$(FLOW_RESULTS)/6_final.gds)
@@ -175,6 +175,13 @@ picture: final
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads 4 -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	grep -A7 "logic cells" $(BUILD)/picture.log
+
+# Hold cells of the routed layout by the kind of end they protect
+hold-cells: final
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW_RESULTS)/6_final.def \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/hold_cells.tcl > $(BUILD)/hold_cells.log 2>&1 \
+	  || { tail -20 $(BUILD)/hold_cells.log; exit 1; }
+	sed -n '/^repair\|^sram_delay_cell\|^total/p' $(BUILD)/hold_cells.log
 
 congestion-picture: final
 	python3 scripts/congestion_picture.py --def $(FLOW_RESULTS)/6_final.def --guide $(FLOW_RESULTS)/route.guide \

@@ -40,8 +40,12 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_placement.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# Standard cells fill about 36% of the core outside the macros. At a target
+# density of 0.62 the fault router and the lanes packed the narrow rows under
+# the south macros and left the corners empty, and global routing
+# overflowed there (run record r7).
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 
 # Clock tree
 # Port budgets follow the built tree, so timing repair after the tree waits
@@ -51,10 +55,15 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export FUNC_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 0 ps after the tree and after global routing, and to
+# 6 ps on the extracted routes in the ECO stage (run record r7). The SRAM
+# inputs get their delay cells sized with 15 ps more, for the change in hold
+# from the placement estimate to the routed clock.
+export HOLD_SLACK_MARGIN = 0
+export SRAM_HOLD_ALLOWANCE = 15
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/hold_sram.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/pre_global_route.tcl
 
 # A hook that is missing or renamed stops the flow here, instead of leaving
 # the stock step in its place.

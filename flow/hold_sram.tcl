@@ -6,13 +6,18 @@
 # the repair steps spread their own buffers over the net. An input with less
 # than 100 ps of setup slack, such as the address bit from a level's
 # compare, is left to the repair, which can pad its short paths alone. The
-# delay cells are barred from the repair steps' own choice of cells, so they
-# are placed by hand and kept from later changes.
+# delay cells placed here are kept from later changes.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+
+# Once the clock and the shared write-data nets are routed, hold at the SRAM
+# inputs reads up to 20 ps worse than the placement estimate. Left to the
+# repair after global routing, those pins took about 2,900 buffers on the
+# shared nets, so the delay cells are sized for the routed figure here.
+set margin [expr {$margin + $::env(SRAM_HOLD_ALLOWANCE)}]
 estimate_parasitics -placement
 
 # Cells by the hold they add at FF with a light load, in ps

@@ -87,6 +87,13 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] hold_sram.tcl]
 
 # Repair and legalise
-repair_timing_helper
+# Hold repair may use the delay cells here, which add as much hold as three
+# or four of the smallest buffers, and pads only the ends that miss. Padding
+# the ends that meet hold narrowly, with a margin of 15 ps on top of the
+# uncertainty, took about 9,200 cells (run record r7).
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+unset_dont_use $delay_cells
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,5 @@
+# After global placement of vieques_iommu
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+source [file join [file dirname [info script]] port_buffers.tcl]
