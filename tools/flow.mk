@@ -74,12 +74,14 @@ endef
 define flow_route
 	$(FLOW_MAKE) clean_route
 	$(FLOW_MAKE) $(call keep,4_cts.odb 4_cts.sdc) route
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb
 endef
 
-# The router's database is kept as it was, so that the ECO always starts
-# from it and can be run again on its own.
+# The router's database is kept as it was when the route stage ends, so that
+# the ECO always starts from it and can be run again on its own. The ECO
+# writes 5_route.odb, which a copy taken in the ECO stage would pick up again
+# and repair twice.
 define flow_eco
-	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb
 	mkdir -p $(FLOW_WORK)/reports/asap7/vieques_iommu/base $(FLOW_WORK)/logs/asap7/vieques_iommu/base
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  FUNC_SDC_FILE=constraints/vieques_iommu_func.sdc \
