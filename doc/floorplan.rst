@@ -331,11 +331,31 @@ extracted parasitics, measured a mean arrival of 352 ps at SS at the
 mean against 34.5 ps allowed, and 41 ps of clock slew at TT (runs r5 and
 r6). On r4 the tree was about 30 ps shorter (313 ps mean arrival).
 
-Each SRAM input that misses the flow's hold margin after the tree gets one
-delay cell (HB1 to HB4, chosen by the miss) right at its pin, ahead of the
-hold repair, which would otherwise mend it with a chain of buffers. An input
-with less than 100 ps of setup slack, such as the address bit from a level's
-compare, is left to the repair, which can pad its short paths alone.
+Each SRAM input that misses hold after the tree by the estimate of the
+placement, with 15 ps more for the change once the clock is routed, gets
+one delay cell (HB1 to HB4, chosen by the miss) right at its pin, ahead of
+the hold repair, which would otherwise mend it with a chain of buffers. An
+input with less than 100 ps of setup slack, such as the address bit from a
+level's compare, is left to the repair, which can pad its short paths alone.
+
+Placement and hold repair
+-------------------------
+
+Standard cells fill about 36% of the core outside the macros, so placement
+aims at a density of 0.45. At 0.62 the fault router and the lanes packed
+the narrow rows under the south macros and left the corners empty, and
+global routing overflowed there (run record r7).
+
+Hold is repaired three times, each time only at the ends that miss: after
+the tree and after global routing to 0 ps, and in the ECO stage to 6 ps on
+the extracted routes, where the SRAM clock pins get 5 ps more uncertainty
+because sign-off reads their hold that much worse. The repair may use the
+delay cells. A flop that feeds the next one directly, as every scan link
+does, has 11 to 15 ps of hold slack at FF, so the margin of 15 ps that
+release 1.0 used put a cell on almost every such link (run record r7).
+The ECO stage also delays the clock of a register that misses setup from
+an SRAM read by one buffer, where hold at the register and setup from it
+allow, and puts back any input-port buffer that an earlier repair took out.
 
 Scan chains
 -----------

@@ -105,6 +105,16 @@ names = [
 ]
 reason = "bits 127:98 of each request slot are reserved and ignored, as the interface specifies"
 
+# Release 1.1 aims below release 1.0's figures (run r6: 268.86 mW on the
+# workload at TT, 80,397 placed instances)
+[[goal]]
+figure = "power_mw"
+max = 268.8
+
+[[goal]]
+figure = "placed_cells"
+max = 80396
+
 # Own checks, each seen to fail on a bad input of its own
 [[fault]]
 name = "own_floorplan"
