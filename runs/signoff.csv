@@ -2,16 +2,16 @@ name,figure,value
 vieques_iommu,bench_hit_latency_cycles,6
 vieques_iommu,bench_lookups_per_lane_kcycle,999.3
 vieques_iommu,bench_miss_latency_cycles,17
-vieques_iommu,cell_area_um2,13382.3
+vieques_iommu,cell_area_um2,12539.9
 vieques_iommu,core_area_um2,62932.1
 vieques_iommu,die_area_um2,65254.4
-vieques_iommu,excepted_endpoints,1700
+vieques_iommu,excepted_endpoints,1444
 vieques_iommu,exceptions,14
 vieques_iommu,hold_slack_ns,0.005903
 vieques_iommu,max_delays_ns,0.6896
 vieques_iommu,period_ns,0.6896
 vieques_iommu,power_mw,268.858
 vieques_iommu,setup_slack_ns,0.006704
-vieques_iommu,synth_cells,59740
+vieques_iommu,synth_cells,57854
 vieques_iommu,timed_endpoints,89680
-vieques_iommu,wire_length_um,702963
+vieques_iommu,wire_length_um,772380
