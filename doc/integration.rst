@@ -9,7 +9,7 @@ its west edge. The chip owns every layer from V7 upwards, over the block as
 elsewhere, and joins the block's supplies from M8. The ports and registers
 are specified in *Vieques-IOMMU interface*, and the design in
 *Vieques-IOMMU specification*. Figures that change from run to run are
-collected under `Figures of run r5`_.
+collected under `Figures of run r8`_.
 
 Hand-off views
 --------------
@@ -104,7 +104,7 @@ The chip's registers on the far side of each interface must be clocked at
 the block's mean port-register arrival, so the chip's clock tree has to reach
 the block's clock ports earlier than those registers by the block's insertion
 delay. In other words the clock ports are sinks with the insertion delay given
-under `Figures of run r5`_, and any skew between the chip's registers and
+under `Figures of run r8`_, and any skew between the chip's registers and
 that mean comes out of the budgets above. Within the block, the port
 registers of each interface stay within 30 ps of their mean.
 
@@ -148,7 +148,7 @@ The block's static IR drop was measured with ideal supplies on its own M7
 pins. The 3% limit on each rail holds for the path from the chip's bumps to
 the block's cells, so the chip's own drop from its bumps to those pins adds to
 the block's figure and must stay within what is left, as given under
-`Figures of run r5`_.
+`Figures of run r8`_.
 
 Placement and keep-out
 ----------------------
@@ -324,7 +324,7 @@ Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, all on the
 west edge. In shift mode both clocks run at 100 MHz (10 ns) with ``scan_en``
 high, and ``scan_en`` must be held low in functional mode, since it also
 opens every clock gate. The chain lengths below were traced on the netlist
-of run r5 (the same as r4).
+of run r8.
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +333,13 @@ of run r5 (the same as r4).
      - clock
      - flops each
      - output
-   * - 0, 2, 3, 5, 6, 8, 9, 11, 12, 14
+   * - 0, 1, 3, 4, 5, 6, 8, 9, 10, 11, 13, 14
      - ``core_clk``
-     - 1,324
+     - 1,304
      - as shifted in
-   * - 1, 4, 7, 10, 13
+   * - 2, 7, 12
      - ``core_clk``
-     - 1,323
+     - 1,305
      - inverted
    * - 15
      - ``hclk``
@@ -405,51 +405,65 @@ Estimates
 The SRAM macros have typical timing views only, so timing through them is
 derated by 10% instead of 5%, and every figure that rests on them is an
 estimate. This covers the setup slack of the SRAM search steps, hold into the
-SRAM inputs at FF (the ECO of r5 pads a descriptor bank's write data to meet
+SRAM inputs at FF (the ECO stage pads the SRAM inputs' write data to meet
 it), and the macro share of power and IR drop, which uses the specified
 macro powers of 2.0 mW for each ``fakeram_256x64``, 1.4 mW for each
 ``fakeram7_128x64`` and 1.1 mW for each ``fakeram7_256x32``.
 
-Figures of run r5
+Figures of run r8
 -----------------
 
-The figures come from the sign-off run r5, at SS (0.63 V, 100 C), TT and FF,
-with extracted parasitics and 5% OCV.
+The figures come from the release run r8 of release 1.1, at SS (0.63 V,
+100 C), TT and FF, with extracted parasitics and 5% OCV. The mean clock
+arrivals and the spreads are those of sign-off's clock check. Release 1.1 changed nothing at the boundary: the
+pins, the abstract and the budgets are those of release 1.0, and only the
+figures below and the timing models moved.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - r5
+     - r8
+     - r5 (release 1.0)
    * - mean clock arrival at the ``core_clk`` port registers, SS, TT, FF
      -
+     - 375, 280, 227 ps
      - 352, 258, 205 ps
    * - mean clock arrival at the ``hclk`` port registers, SS, TT, FF
      -
+     - 188, 140, 113 ps
      - 191, 144, 118 ps
    * - spread of the port registers about their mean, ``core_clk`` (SS)
      - 30 ps
+     - 12.3 ps
      - 12.1 ps
    * - spread of the port registers about their mean, ``hclk`` (SS)
      - 30 ps
+     - 7.3 ps
      - 5.6 ps
    * - static IR drop of the block on its own M7 pins, ``VDD`` (TT)
      - 3%, shared with the chip
      - 1.96% (13.7 mV)
+     - 1.96% (13.7 mV)
    * - static IR drop of the block on its own M7 pins, ``VSS`` (TT)
      - 3%, shared with the chip
+     - 1.88% (13.2 mV)
      - 1.88% (13.2 mV)
    * - IR drop left for the chip's grid down to the block's pins, ``VDD``
        and ``VSS``
      -
      - 1.04% and 1.12%
+     - 1.04% and 1.12%
    * - power on the sustained workload, TT
      -
+     - 268.7 mW
      - 268.9 mW
    * - setup slack, ``func`` at SS
      - at least 0
+     - +6.9 ps
      - +6.7 ps
    * - hold slack, worst corner (FF)
      - at least 0
+     - +2.3 ps
      - +5.9 ps

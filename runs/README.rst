@@ -6,8 +6,8 @@ sign-off command. Slack is the sign-off's, with extracted parasitics, at the
 worst corner of either mode. Overflow is the global router's count of
 overflowing gcell edges after its first full route, which detailed routing
 then cleared, and DRC counts the router's violations and the KLayout deck's
-markers beyond a stock block's. The trials of r5, which went no further than
-the flow, are in its record. Area is the placed standard-cell area without taps, fill and
+markers beyond a stock block's. The trials of r5 and r7, which went no further than
+the flow or a timing sign-off, are in their records. Area is the placed standard-cell area without taps, fill and
 decap cells; the 43 macros add 25,722 um2. Each run that decided something
 has a record beside this table.
 
@@ -86,3 +86,25 @@ has a record beside this table.
      - 0
      - 13,382
      - ``r6_release.rst``
+   * - r7
+     - 361.26 x 180.63
+     - GDS, ECO, sign-off of slack, clocks and electrical limits; the same
+       layout as r8
+     - +6.9
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 12,540
+     - ``r7_hold_and_router.rst``
+   * - r8
+     - 361.26 x 180.63
+     - release 1.1: GDS, ECO, whole sign-off with the release bars, beside
+       the locked limits, of ``548d4af``: SIGNOFF PASS
+     - +6.9
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 12,540
+     - ``r8_release.rst``
