@@ -194,11 +194,11 @@ Queue state of release 1.1
 
 The change of the fault router's queue state (*Vieques-IOMMU
 specification*, section "Queue state") was reviewed in the same way before
-the RTL was changed, by a reviewer who had only the requirements, the
-specification and the interface. The reviewer worked cases of four drops in
-one cycle, drops racing a configure, a full queue while ``flt_ready`` is
-low, a reset in the middle of a drop, status tokens against advances and
-drops, and the busy bound. Three of the serious findings were rules that the
+the RTL was changed, from the requirements, the specification and the
+interface alone, by a review that had no part in the change. It worked
+cases of four drops in one cycle, drops racing a configure, a full queue
+while ``flt_ready`` is low, a reset in the middle of a drop, status tokens
+against advances and drops, and the busy bound. Three of the serious findings were rules that the
 release 1.0 logic already follows but that the text under review left out.
 The specification now states them, and the fault router's own testbench
 (``make test-router``, runs listed in ``tests/cases/router.txt``) has a test
