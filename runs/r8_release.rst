@@ -73,7 +73,8 @@ Global routing of this layout ends with no overflowing gcell edge
 What was not run
 ----------------
 
-The recorded figures of ``runs/signoff.csv`` other than the four that were
-renewed (cell area, synthesized cells, wire length, excepted endpoints)
-still hold release 1.0's values, which this run's figures meet within the
-record check's 2%. CI ran on ``671ea25``, not on ``548d4af``.
+After the release run, the bench, setup and hold slack and power figures
+of ``runs/signoff.csv`` were renewed from this layout in a run of their own
+(``--only slack,power,bench --record``). ``timed_endpoints`` still holds
+release 1.0's value, 89,680 against this run's 88,512, within the record
+check's 2%. CI ran on ``671ea25``, not on ``548d4af``.

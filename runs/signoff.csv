@@ -7,11 +7,11 @@ vieques_iommu,core_area_um2,62932.1
 vieques_iommu,die_area_um2,65254.4
 vieques_iommu,excepted_endpoints,1444
 vieques_iommu,exceptions,14
-vieques_iommu,hold_slack_ns,0.005903
+vieques_iommu,hold_slack_ns,0.002323
 vieques_iommu,max_delays_ns,0.6896
 vieques_iommu,period_ns,0.6896
-vieques_iommu,power_mw,268.858
-vieques_iommu,setup_slack_ns,0.006704
+vieques_iommu,power_mw,268.723
+vieques_iommu,setup_slack_ns,0.006855
 vieques_iommu,synth_cells,57854
 vieques_iommu,timed_endpoints,89680
 vieques_iommu,wire_length_um,772380
