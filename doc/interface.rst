@@ -512,12 +512,19 @@ is low for exactly that cycle. Each table is written when the token reaches
 the stage that owns it. Control tokens change the enable bit and the depth for
 every request accepted after them. Queue tokens go to the fault router and
 take no request slot. A status token takes a snapshot of the selected queue's
-router state into ``QSTAT`` and ``QDROP`` and then sets ``STATUS[2]``.
+router state into ``QSTAT`` and ``QDROP`` and then sets ``STATUS[2]``. Each
+status token takes exactly one snapshot, and snapshots return in the order of
+the ``QSEL`` writes. When several are still to come, each one loads ``QSTAT``
+and ``QDROP`` as it returns, and only the last one sets ``STATUS[2]``. An
+``hclk`` reset changes which snapshots count, as the section `Resets`_
+describes.
 
 ``STATUS[0]`` (busy) is set from the data phase of a write that sends a token
-until every table write of that token has been done. Once software has read
-busy as 0, every request accepted after that read sees all tokens sent before
-it, and a status snapshot has been taken.
+until every table write of that token has been done, and while any status
+snapshot is still to come, including one of a ``QSEL`` write from before an
+``hclk`` reset. Once software has read busy as 0, every request accepted after
+that read sees all tokens sent before it, and every status snapshot has been
+taken.
 
 Busy is short on an idle block. Take a write that sends one token while the
 FIFO holds no other, no snapshot is pending and no request is in flight, with
@@ -629,6 +636,31 @@ alone clears the AHB slave, the staging words, ``CTRL``'s read value,
 ``QSEL``, ``QSTAT``, ``QDROP`` and ``STATUS[2]``. Tokens already committed
 stay in the FIFO and are written as usual, and lookups go on. The slave
 accepts a transfer in the first cycle after ``hresetn`` rises.
+
+A status token that entered the FIFO before the reset still takes its
+snapshot, wherever it is when ``hresetn`` falls: in the FIFO, at the fault
+router, or on its way back. Such a token is older than the reset. It counts
+as entered when its ``QSEL`` write's last data-phase cycle ends at or before
+the first ``hclk`` rising edge at which ``hresetn`` is low, even though that
+edge cuts the transfer short. The slave discards the snapshot of an older
+token, which leaves ``QSTAT``, ``QDROP`` and ``STATUS[2]`` as they are. Only
+the snapshot of a ``QSEL`` write accepted after ``hresetn`` rises loads
+``QSTAT`` and ``QDROP``, and the last of those sets ``STATUS[2]``.
+``STATUS[0]`` stays 1 until the snapshots of older tokens have returned as
+well, so after an ``hclk`` reset software waits for busy to read 0, and then
+for ``STATUS[2]``, as it does at any other time.
+
+For example, software writes 7 to ``QSEL``, and ``hresetn`` is low for 2
+cycles before queue 7's snapshot returns. If software writes nothing more,
+queue 7's snapshot is discarded when it returns, ``QSEL``, ``QSTAT``,
+``QDROP`` and ``STATUS[2]`` keep reading 0, and ``STATUS[0]`` reads 1 until
+that return. If software writes 9 to ``QSEL`` in the first cycle after the
+reset, queue 7's snapshot is discarded, queue 9's loads ``QSTAT`` and
+``QDROP`` and sets ``STATUS[2]``, and ``STATUS[0]`` reads 1 until then.
+
+A core reset drops every status token that has not yet returned its snapshot,
+older ones included, as it drops other tokens. ``QSTAT``, ``QDROP`` and
+``STATUS[2]`` keep their values through a core reset alone.
 
 While disabled, every request is denied with cause 1 and makes no fault
 record. SRAM contents are unknown after power-up, so software writes every

@@ -484,6 +484,31 @@ OKAY is always written, even when ``hresetn`` falls right after the commit.
 What each reset clears, and the release of ``req_ready`` and ``STATUS[1]``,
 are specified in *Vieques-IOMMU interface*, section "Resets".
 
+The same holds for a status token, which still takes its snapshot after an
+``hresetn`` that came after its ``QSEL`` write. The slave counts the snapshots
+still to come in two counters. The status count holds those of ``QSEL``
+writes since the last ``hresetn`` and is cleared by it. The stale count holds
+those of older writes. It is cleared only by the core reset, like the toggle
+pair, and while ``hresetn`` is low it takes over the whole status count,
+including a token sent at the reset's first edge. A snapshot that arrives
+while the stale count is not zero decrements it and is dropped, so only the
+snapshot of a write after the reset can load ``QSTAT`` and ``QDROP`` and set
+``STATUS[2]``. Busy is the OR of the token FIFO's own busy flag and both
+counts. A status token waits at the router until the previous snapshot has
+been acknowledged, so at most 6 snapshots are outstanding (four in the FIFO,
+one in the router's token register and one on the handshake), and 3 bits
+hold each count.
+
+The slave takes a snapshot only while ``STATUS[1]`` is high. A core reset
+clears the router's toggle, and the change that this makes at the slave's
+synchroniser arrives after ``STATUS[1]`` has fallen, so it is not taken for
+a snapshot. At the specified clocks the toggle is cleared at least 6
+``core_clk`` cycles (4.1 ns) after ``core_rst_n`` falls and needs two more
+``hclk`` edges to pass the synchroniser (6.6 ns at the least), while
+``STATUS[1]`` falls within two ``hclk`` edges (5 ns). This was added in release 1.2 together with the stale count.
+Release 1.1 loaded ``QSTAT`` and ``QDROP`` from the cleared snapshot register
+in that case and set ``STATUS[2]``.
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
