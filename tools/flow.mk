@@ -140,7 +140,7 @@ endef
 
 # Unknown-value check after reset, in the four-state simulator
 define run_xcheck
-	bash tools/run_xcheck.sh
+	XCHECK_SOURCES=$(XCHECK_SOURCES) XCHECK_NETLIST=$(XCHECK_NETLIST) bash tools/run_xcheck.sh
 endef
 
 # Global-route overflow
@@ -148,4 +148,31 @@ endef
 # signoff/pending lists it.
 define check_overflow
 	python3 tools/check_overflow.py $(FLOW_WORK)/logs/asap7/vieques_iommu/base/5_1_grt.log --pending signoff/pending
+endef
+
+# Functional ECO
+# The patched RTL is synthesized as the frozen RTL was, the ECO script runs
+# on the routed database in laypnr, and the stock flow's last steps write
+# the final reports, netlist and GDS of the ECO's own flow variant.
+define synthesize_eco
+	mkdir -p $(ECO_SYNTH_DIR)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(PLATFORM_DIR) $(ECO_SYNTH_DIR) $(ECO_SRC)/rtl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
+endef
+
+define flow_functional_eco
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/6_*
+	PLATFORM_DIR=$(PLATFORM_DIR) BASE_RESULTS=$(FLOW_RESULTS) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FUNC_SDC_FILE=constraints/vieques_iommu_func.sdc \
+	  ECO_EDITS=$(ECO_BUILD)/edits.tcl SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit -no_init $(ECO_DIR)/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	grep -E "FLW-09|worst slack" $(ECO_LOGS)/6_0_eco.log
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/pin_order.csv $(ECO_RESULTS)/pin_order.csv
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds > $(ECO_LOGS)/6_finish.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_finish.log; exit 1; }
 endef

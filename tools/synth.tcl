@@ -1,7 +1,10 @@
 # Synthesis of vieques_iommu with gatesyn, at the slow corner
-# Run from the project root: gatesyn tools/synth.tcl PLATFORM_DIR OUT_DIR
+# Run from the project root: gatesyn tools/synth.tcl PLATFORM_DIR OUT_DIR [RTL_DIR]
 
-lassign $argv platform out
+lassign $argv platform out rtl
+if {$rtl eq ""} {
+  set rtl rtl
+}
 file mkdir $out
 set lib $platform/lib/NLDM
 set_thread_count 6
@@ -51,8 +54,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
-set modules [lsearch -all -inline -not -exact [lsort [glob rtl/*.sv]] rtl/vq_pkg.sv]
-read_rtl -top vieques_iommu rtl/vq_pkg.sv $modules
+set modules [lsearch -all -inline -not -exact [lsort [glob $rtl/*.sv]] $rtl/vq_pkg.sv]
+read_rtl -top vieques_iommu $rtl/vq_pkg.sv $modules
 read_sdc -read_dir /opt/signoff constraints/vieques_iommu_func.sdc
 
 # Clock gates
