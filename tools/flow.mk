@@ -122,17 +122,19 @@ endef
 # low, so that the netlist is compared in functional mode. eqcheck refuses
 # paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one below.
-EQ_DIR = $(BUILD)/eqcheck
+EQ_DIR ?= $(BUILD)/eqcheck
 EQ_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(SYNTH_NETLIST))
+EQ_RTL ?= rtl
+EQ_STAGES ?= $(SYNTH_DIR)/stages
 
 define prove_equivalence
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top vieques_iommu $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v rtl/vq_pkg.sv \
-	  $(filter-out rtl/vq_pkg.sv,$(sort $(wildcard rtl/*.sv))) > $(EQ_DIR)/ref.log 2>&1 \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(EQ_RTL)/vq_pkg.sv \
+	  $(filter-out $(EQ_RTL)/vq_pkg.sv,$(sort $(wildcard $(EQ_RTL)/*.sv))) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	python3 tools/eqcheck_job.py --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages \
+	python3 tools/eqcheck_job.py --netlist $(EQ_NETLIST) --stages $(EQ_STAGES) \
 	  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out $(EQ_DIR)
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
