@@ -73,6 +73,60 @@ final: eco
 
 flow: final
 
+# Functional ECO
+# Release 1.1's RTL and layout scripts stay as they are, so that the stages
+# above rebuild its routed database. The ECO patches a copy of the RTL and
+# the testbench, synthesizes the patched RTL, turns the netlist difference
+# into database edits and runs its own script on the routed database.
+ECO_NAME = stale_status
+ECO_DIR = eco/$(ECO_NAME)
+ECO_BUILD = $(BUILD)/eco/$(ECO_NAME)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/vieques_iommu.v
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/vieques_iommu/$(ECO_NAME)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/vieques_iommu/$(ECO_NAME)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/vieques_iommu/$(ECO_NAME)
+ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
+ECO_CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
+ECO_CELL_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)))
+
+.PHONY: eco-sources eco-synth eco-edits eco-layout eco-bench eco-equivalence run-equivalence run-eco-sources run-eco-synth run-eco-edits run-eco-layout
+
+eco-sources:
+	$(call stage,eco-sources,,$(RTL) $(wildcard models/*.sv tb/*) $(ECO_PATCHES),$(ECO_SRC)/tb/runs.txt)
+
+eco-synth: technology eco-sources
+	$(call stage,eco-synth,eco-sources,tools/synth.tcl $(FUNC_SDC),$(ECO_SYNTH_NETLIST))
+
+eco-edits: final eco-synth
+	$(call stage,eco-edits,eco-synth,scripts/eco_cones.py $(STAMPS)/final.key,$(ECO_BUILD)/edits.tcl)
+
+eco-layout: eco-edits
+	$(call stage,eco-layout,eco-edits,$(ECO_DIR)/eco.tcl,$(ECO_RESULTS)/6_final.gds)
+
+run-eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl models tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
+
+run-eco-synth:
+	$(synthesize_eco)
+
+run-eco-edits:
+	python3 scripts/eco_cones.py --before $(SYNTH_NETLIST) --after $(ECO_SYNTH_NETLIST) --database $(FLOW_RESULTS)/6_final.v \
+	  --lef $(ECO_CELL_LEFS) --liberty $(ECO_CELL_LIBS) --prefix $(ECO_NAME)_ --scope u_ahb_slave. \
+	  --tcl $(ECO_BUILD)/edits.tcl --summary $(ECO_BUILD)/edits.txt
+
+run-eco-layout:
+	$(flow_functional_eco)
+
+# The patched testbench on the patched RTL
+eco-bench: eco-sources
+	bash $(ECO_SRC)/tb/run_bench.sh
+
 .PHONY: run-technology run-synth run-floorplan run-place run-cts run-route run-eco run-final
 
 run-technology:
@@ -106,6 +160,14 @@ early: place
 equivalence: synth
 	$(prove_equivalence)
 
+# The ECO's routed netlist against the patched RTL
+eco-equivalence: eco-layout
+	$(MAKE) --no-print-directory run-equivalence EQ_DIR=$(ECO_BUILD)/eqcheck EQ_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  EQ_RTL=$(ECO_SRC)/rtl EQ_STAGES=$(ECO_SYNTH_DIR)/stages
+
+run-equivalence:
+	$(prove_equivalence)
+
 bench:
 	bash tb/run_bench.sh
 
@@ -132,7 +194,11 @@ CHECKS = $(BUILD)/checks
 
 # Each check reads the layout as it was built and never starts the flow, so
 # that a planted fault is judged as it stands. checks runs every one of them
-# after the flow, and fails if any failed.
+# after the flow, and fails if any failed. LAYOUT_RESULTS picks the layout:
+# the flow's by default, the ECO's in make signoff.
+LAYOUT_RESULTS ?= $(FLOW_RESULTS)
+XCHECK_SOURCES ?= .
+XCHECK_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 OWN_CHECKS = check-floorplan check-vt check-layers check-pins check-scan check-xcheck
 
 .PHONY: $(OWN_CHECKS) congestion-picture
@@ -142,36 +208,36 @@ checks: final
 
 check-floorplan:
 	mkdir -p $(CHECKS)
-	DEF_FILE=$(FLOW_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk UTILIZATION_TARGET=62 \
+	DEF_FILE=$(LAYOUT_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk UTILIZATION_TARGET=62 \
 	  openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.log
 
 check-vt:
 	mkdir -p $(CHECKS)
-	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def | tee $(CHECKS)/vt_share.log
+	python3 scripts/check_vt_share.py $(LAYOUT_RESULTS)/6_final.def | tee $(CHECKS)/vt_share.log
 
 check-layers:
 	mkdir -p $(CHECKS)
-	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/check_gds_layers.py $(FLOW_RESULTS)/6_final.gds | tee $(CHECKS)/gds_layers.log
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/check_gds_layers.py $(LAYOUT_RESULTS)/6_final.gds | tee $(CHECKS)/gds_layers.log
 
 check-pins:
 	mkdir -p $(CHECKS)
-	python3 scripts/check_pin_order.py $(FLOW_RESULTS)/6_final.def --order $(FLOW_RESULTS)/pin_order.csv \
+	python3 scripts/check_pin_order.py $(LAYOUT_RESULTS)/6_final.def --order $(LAYOUT_RESULTS)/pin_order.csv \
 	  | tee $(CHECKS)/pin_order.log
 
 check-scan:
 	mkdir -p $(CHECKS)
-	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/scan | tee $(CHECKS)/scan.log
+	bash tests/scan/run.sh $(LAYOUT_RESULTS)/6_final.v $(CHECKS)/scan | tee $(CHECKS)/scan.log
 
 check-xcheck:
 	mkdir -p $(CHECKS)
-	$(MAKE) --no-print-directory xcheck | tee $(CHECKS)/xcheck.log
+	$(MAKE) --no-print-directory xcheck XCHECK_SOURCES=$(XCHECK_SOURCES) XCHECK_NETLIST=$(XCHECK_NETLIST) | tee $(CHECKS)/xcheck.log
 
 # Pictures for the documents
 # The layout shows the standard cells of each unit in a colour of their own,
 # and the congestion map the global router's demand on M5 to M7 against the
 # tracks that the straps leave.
 picture: final
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW_RESULTS)/6_final.def IMAGE=doc/layout.png IMAGE_SMALL=doc/layout_small.png \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LAYOUT_RESULTS)/6_final.def IMAGE=doc/layout.png IMAGE_SMALL=doc/layout_small.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads 4 -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	grep -A7 "logic cells" $(BUILD)/picture.log
@@ -191,13 +257,29 @@ congestion-picture: final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-# The hand-off is built ahead of the run, whose rebuilt check compares the
-# committed views with it, and its views are checked last.
-signoff: final
+# Release 1.1's layout and the ECO's are signed off side by side, each with
+# its own configuration and folder. The hand-off comes from the ECO's layout
+# and is built ahead of the runs, since the ECO's rebuilt check compares the
+# committed views with it. The own checks and the view checks then run on
+# the ECO's layout.
+ECO_CONFIG = signoff/vieques_iommu_$(ECO_NAME).toml
+
+signoff: final eco-layout
+	$(MAKE) --no-print-directory eco-except
 	$(MAKE) --no-print-directory handoff
-	signoff run signoff/vieques_iommu.toml -j 10 $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory check-views
+	status=0; \
+	signoff run signoff/vieques_iommu.toml -j 5 $(SIGNOFF_ARGS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) -j 5 $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -3 $(BUILD)/signoff_base.log; tail -3 $(BUILD)/signoff_eco.log; \
+	$(MAKE) --no-print-directory checks LAYOUT_RESULTS=$(ECO_RESULTS) XCHECK_SOURCES=$(ECO_SRC) || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	exit $$status
+
+# The frozen check's exceptions name exactly the cells that the ECO removed
+eco-except: eco-layout
+	python3 scripts/eco_except.py $(ECO_CONFIG) --swept $(ECO_REPORTS)/eco_swept.txt \
+	  --added 'u_ahb_slave.status_stale_q*' --check
 
 # Continuous integration
 # The function checks with coverage and mutants, the one-lane design, the
@@ -205,16 +287,20 @@ signoff: final
 # of sign-off on the routed design (open items would be listed in
 # signoff/pending), the own target checks and equivalence of the routed
 # netlist with the RTL. .ci/run calls the steps one by one and counts them.
-CI_FUNCTION_STEPS = test-function bench lanes1 test-router
+CI_FUNCTION_STEPS = test-function bench lanes1 test-router test-eco-function eco-bench
 CI_LAYOUT_STEPS = flow test-early test-layout test-overflow checks equivalence
 TEST_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
-.PHONY: test test-function test-early test-layout test-overflow check-overflow
+.PHONY: test test-function test-eco-function test-early test-layout test-overflow check-overflow
 
 test: $(TEST_STEPS)
 
 test-function:
 	signoff run signoff/vieques_iommu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
+
+# The ECO's function checks on the patched RTL and testbench
+test-eco-function: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco_function
 
 test-early: place
 	signoff run signoff/vieques_iommu.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
@@ -257,7 +343,8 @@ paths:
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
-HANDOFF_DEF = $(FLOW_RESULTS)/6_final.def
+HANDOFF_RESULTS = $(ECO_RESULTS)
+HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
 VIEWS = vieques_iommu.lef vieques_iommu_pin_order.csv \
   $(foreach mode,func shift,$(foreach corner,slow fast,vieques_iommu_$(mode)_$(corner).lib))
 
@@ -271,12 +358,12 @@ HANDOFF_FAST_LIBS = $(call handoff_libs,$(FAST_LIBS))
 
 .PHONY: check-views views
 
-handoff: final
+handoff: eco-layout
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)/liberty
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/vieques_iommu.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/vieques_iommu.v
-	cp $(FLOW_RESULTS)/pin_order.csv $(HANDOFF)/vieques_iommu_pin_order.csv
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/vieques_iommu.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/vieques_iommu.v
+	cp $(HANDOFF_RESULTS)/pin_order.csv $(HANDOFF)/vieques_iommu_pin_order.csv
 	python3 scripts/stamp_view.py $(HANDOFF)/vieques_iommu_pin_order.csv --source "the floorplan's pin placement"
 
 	for lib in $(filter-out $(HANDOFF_SLOW_LIBS) $(HANDOFF_FAST_LIBS),$(SLOW_LIBS) $(FAST_LIBS)); do \
