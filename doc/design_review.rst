@@ -254,12 +254,16 @@ for each finding. Its runs pass on release 1.0's router and on release
      - ``hresetn`` alone while a status token is in the token FIFO. The
        interface does not say whether the snapshot that the token takes
        afterwards sets ``STATUS[2]`` for a queue that ``QSEL`` no longer
-       names.
-     - moderate
-     - Open. The ``hclk`` side is unchanged in release 1.1, and the case is
-       about the interface's wording of a token in flight across an
-       ``hclk`` reset, not about the queue state.
-     - none
+       names. Worked through the release 1.1 RTL it is a wrong answer: the
+       reset clears the slave's count of snapshots to come, so the old
+       snapshot sets ``STATUS[2]`` with queue 7's state while ``QSEL``
+       reads 0, or is taken for the snapshot of a ``QSEL`` write made
+       after the reset, and busy can read 0 while it is still to come.
+     - serious
+     - Release 1.2 (ECO ``stale_status``): a stale count, which ``hresetn``
+       does not clear, drops the snapshots of older tokens, and busy covers
+       them (see `Status snapshots across resets in release 1.2`_).
+     - ``+test=hstatus`` in the patched testbench (fails on release 1.1)
    * - Q6
      - The interface gives no window for "a record dropped while a configure
        token for its queue is being applied", so a model cannot bound the
@@ -299,3 +303,103 @@ and saturate at ``0xFFFF`` from ``0xFFFE`` (``+test=drop4``,
 count at 0 (``+test=reset``), and the busy bound is unchanged, because a
 queue token takes the word port and the read port ahead of the check
 (``+test=busy``).
+
+Status snapshots across resets in release 1.2
+---------------------------------------------
+
+The rule for status snapshots across an ``hclk`` reset (*Vieques-IOMMU
+interface*, sections "Table writes" and "Resets", and the specification's
+section "Resets") was written before the RTL patch and reviewed from the
+requirements, the specification and the interface alone, by a review that
+had no part in it. It worked a ``QSEL`` write with ``hresetn`` at its
+minimum length, with no write after it and with one in the first cycle after
+it, the reset with the token in the FIFO, at the router and in the
+synchroniser, two writes before the reset, both resets together and
+overlapping, a transfer in the first cycle after each reset, and a write
+whose last data-phase cycle ends at the reset's first edge. Eight findings
+followed. The RTL already did what H1, H2 and H4 ask, but the text did not
+say so. H3 is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - A snapshot that arrives at an edge where ``hresetn`` is low. The text
+       said that the stale count takes over the status count, but not that
+       the arrival is taken off, so a coding of the text could leave the
+       stale count at 1 with nothing to come, busy stuck at 1 and the next
+       genuine snapshot dropped.
+     - serious
+     - The specification gives the equations of both counts for every
+       cycle, with the push and the arrival of that cycle.
+     - ``+test=hstatus`` (reset's first edge swept from the write's last
+       data-phase edge to 14 cycles after it)
+   * - H2
+     - A core reset while a snapshot is outstanding. The text had only
+       ``hresetn`` clear the status count, so busy would stay high for good.
+     - serious
+     - Both counts are cleared while ``STATUS[1]`` is low (release 1.1
+       already cleared the status count so). The text says it.
+     - ``+test=hstatus`` (core reset 0 to 5 cycles after a write)
+   * - H3
+     - A snapshot on its way back when ``core_rst_n`` falls is taken before
+       ``STATUS[1]`` falls, but the router has cleared its snapshot
+       register by then, so ``QSTAT`` and ``QDROP`` load zeros and
+       ``STATUS[2]`` rises. The window is about one ``hclk`` cycle at each
+       core reset.
+     - serious
+     - Open. The fix is to keep the router's snapshot register through a
+       core reset, which changes 35 core-domain registers beside the fault
+       buffer, where routing is tightest, and was left out of this ECO. The
+       interface states the exception, and software writes ``QSEL`` again
+       after a core reset. Release 1.1 also loaded zeros after every second
+       core reset with no snapshot pending; release 1.2 ends that.
+     - ``+test=hstatus`` accepts zeros only in this window
+   * - H4
+     - The timing argument that the toggle's clear never passes as a
+       snapshot gave ``STATUS[1]`` two ``hclk`` edges and the toggle six
+       ``core_clk`` cycles, neither of which the text supports.
+     - moderate
+     - The argument now counts the actual path: the toggle is cleared at
+       the fifth ``core_clk`` edge (2.76 ns at the least), after the first
+       ``hclk`` edge, and is taken one registered edge after the
+       synchroniser, when ``STATUS[1]`` is already low. It holds while the
+       ``hclk`` period is below four ``core_clk`` periods.
+     - ``+test=hstatus`` (core reset after completed snapshots, toggle at
+       both values)
+   * - H5
+     - If ``hresetn`` can fall at any point of a cycle, the counts may see
+       it at one edge and not another, which splits them.
+     - moderate
+     - The interface now says that ``hresetn`` is synchronous to ``hclk``,
+       within the AHB-Lite input budget, as the constraints already time it.
+     - constraints (``hresetn`` has the AHB-Lite input delay)
+   * - H6
+     - A ``QSEL`` write answered ERROR while ``STATUS[1]`` is low: the text
+       did not say whether it changes ``QSEL``.
+     - minor
+     - Such a write changes no register, as the RTL does. The text says it.
+     - ``+test=hstatus`` (first transfer after each reset)
+   * - H7
+     - ``hresetn`` alone from a random power-up state leaves the stale count
+       and the toggle pair undefined.
+     - minor
+     - The interface requires both resets after power-up.
+     - ``+test=resets`` (random start states, both resets)
+   * - H8
+     - "Exactly one snapshot" and "every snapshot has been taken" are false
+       once a core reset drops a token, "cuts the transfer short" describes
+       a transfer that ends at that edge, and the bound of 6 outstanding
+       snapshots would leave out a token register in the write engine, if
+       it had one.
+     - wording
+     - Reworded. The write engine passes router tokens on without a
+       register, which the specification now says, so the bound stays 6.
+     - none
+

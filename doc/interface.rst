@@ -503,8 +503,8 @@ commit.
 Tokens cross to ``core_clk`` through a four-entry asynchronous FIFO. When it is
 full, a write that sends a token is held with wait states
 (``ahb_readyout`` low) until there is room. While the core side is in reset
-(``STATUS[1]`` low) every write to ``CTRL``, ``QSEL`` or ``COMMIT`` gets ERROR
-and sends nothing. Writes to the staging words are always accepted.
+(``STATUS[1]`` low) every write to ``CTRL``, ``QSEL`` or ``COMMIT`` gets ERROR,
+sends nothing and changes no register. Writes to the staging words are always accepted.
 
 On the core side, tokens of tables 1, 2 and 3 and control tokens enter both
 lanes in the same cycle, and take that cycle's request slot, so ``req_ready``
@@ -513,8 +513,8 @@ the stage that owns it. Control tokens change the enable bit and the depth for
 every request accepted after them. Queue tokens go to the fault router and
 take no request slot. A status token takes a snapshot of the selected queue's
 router state into ``QSTAT`` and ``QDROP`` and then sets ``STATUS[2]``. Each
-status token takes exactly one snapshot, and snapshots return in the order of
-the ``QSEL`` writes. When several are still to come, each one loads ``QSTAT``
+status token takes one snapshot unless a core reset drops it first, and
+snapshots return in the order of the ``QSEL`` writes. When several are still to come, each one loads ``QSTAT``
 and ``QDROP`` as it returns, and only the last one sets ``STATUS[2]``. An
 ``hclk`` reset changes which snapshots count, as the section `Resets`_
 describes.
@@ -523,8 +523,8 @@ describes.
 until every table write of that token has been done, and while any status
 snapshot is still to come, including one of a ``QSEL`` write from before an
 ``hclk`` reset. Once software has read busy as 0, every request accepted after
-that read sees all tokens sent before it, and every status snapshot has been
-taken.
+that read sees all tokens sent before it, and every status snapshot that was
+still to come has returned.
 
 Busy is short on an idle block. Take a write that sends one token while the
 FIFO holds no other, no snapshot is pending and no request is in flight, with
@@ -631,7 +631,9 @@ so that the core's two-flop reset synchroniser and fan-out tree and the
 - holds ``req_ready`` low until up to 8 cycles after ``core_rst_n`` rises, and
   ``STATUS[1]`` low until up to 4 ``hclk`` cycles after it rises.
 
-``hresetn`` must stay low for at least 2 ``hclk`` cycles. An ``hclk`` reset
+``hresetn`` is synchronous to ``hclk``. It falls and rises only after an
+``hclk`` rising edge, within the budget of the other AHB-Lite inputs, and must
+stay low for at least 2 ``hclk`` cycles. An ``hclk`` reset
 alone clears the AHB slave, the staging words, ``CTRL``'s read value,
 ``QSEL``, ``QSTAT``, ``QDROP`` and ``STATUS[2]``. Tokens already committed
 stay in the FIFO and are written as usual, and lookups go on. The slave
@@ -641,8 +643,8 @@ A status token that entered the FIFO before the reset still takes its
 snapshot, wherever it is when ``hresetn`` falls: in the FIFO, at the fault
 router, or on its way back. Such a token is older than the reset. It counts
 as entered when its ``QSEL`` write's last data-phase cycle ends at or before
-the first ``hclk`` rising edge at which ``hresetn`` is low, even though that
-edge cuts the transfer short. The slave discards the snapshot of an older
+the first ``hclk`` rising edge at which ``hresetn`` is low, even though the
+slave is reset at that edge. The slave discards the snapshot of an older
 token, which leaves ``QSTAT``, ``QDROP`` and ``STATUS[2]`` as they are. Only
 the snapshot of a ``QSEL`` write accepted after ``hresetn`` rises loads
 ``QSTAT`` and ``QDROP``, and the last of those sets ``STATUS[2]``.
@@ -660,7 +662,17 @@ reset, queue 7's snapshot is discarded, queue 9's loads ``QSTAT`` and
 
 A core reset drops every status token that has not yet returned its snapshot,
 older ones included, as it drops other tokens. ``QSTAT``, ``QDROP`` and
-``STATUS[2]`` keep their values through a core reset alone.
+``STATUS[2]`` keep their values through a core reset alone, with one
+exception. A snapshot that is on its way back when ``core_rst_n`` falls can
+still be taken in the first two ``hclk`` cycles, before ``STATUS[1]`` falls,
+and by then the router may have cleared it. It then loads ``QSTAT`` and
+``QDROP`` with zeros, and sets ``STATUS[2]`` if no other snapshot was to
+come. Software that resets the core while a ``QSEL`` write is pending
+therefore writes ``QSEL`` again once ``STATUS[1]`` is high.
+
+``hresetn`` alone does not define the token FIFO, the fault router or the
+counts of snapshots still to come. After power-up both resets must be
+applied before the block is used.
 
 While disabled, every request is denied with cause 1 and makes no fault
 record. SRAM contents are unknown after power-up, so software writes every

@@ -486,28 +486,51 @@ are specified in *Vieques-IOMMU interface*, section "Resets".
 
 The same holds for a status token, which still takes its snapshot after an
 ``hresetn`` that came after its ``QSEL`` write. The slave counts the snapshots
-still to come in two counters. The status count holds those of ``QSEL``
-writes since the last ``hresetn`` and is cleared by it. The stale count holds
-those of older writes. It is cleared only by the core reset, like the toggle
-pair, and while ``hresetn`` is low it takes over the whole status count,
-including a token sent at the reset's first edge. A snapshot that arrives
-while the stale count is not zero decrements it and is dropped, so only the
-snapshot of a write after the reset can load ``QSTAT`` and ``QDROP`` and set
-``STATUS[2]``. Busy is the OR of the token FIFO's own busy flag and both
-counts. A status token waits at the router until the previous snapshot has
-been acknowledged, so at most 6 snapshots are outstanding (four in the FIFO,
-one in the router's token register and one on the handshake), and 3 bits
-hold each count.
+still to come in two 3-bit counters. The status count holds those of ``QSEL``
+writes since the last ``hresetn``. The stale count holds those of older
+writes and is not cleared by ``hresetn``. Both are cleared while ``STATUS[1]``
+is low, like the toggle pair. In each ``hclk`` cycle, with ``push`` a status
+token sent, ``fresh`` a snapshot arriving while the stale count is 0 and
+``stale_arrival`` one arriving while it is not:
+
+.. code-block:: text
+
+   status_next = status + push - (fresh and status != 0)
+   stale_next  = stale - stale_arrival + (hresetn low ? status_next : 0)
+   status      <= hresetn low ? 0 : status_next
+
+So a cycle with ``hresetn`` low moves every snapshot still to come into the
+stale count, including one of a token sent at that edge and less one that
+arrives at it. A stale snapshot decrements the stale count and is dropped, so
+only a snapshot of a write after the reset can load ``QSTAT`` and ``QDROP``
+and set ``STATUS[2]``. Busy is the OR of the token FIFO's own busy flag and
+both counts. A status token waits at the router until the previous snapshot
+has been acknowledged, so at most 6 snapshots are outstanding (four in the
+FIFO, one in the router's token register and one on the handshake), which 3
+bits hold. The write engine passes router tokens on without a register of
+its own.
 
 The slave takes a snapshot only while ``STATUS[1]`` is high. A core reset
 clears the router's toggle, and the change that this makes at the slave's
-synchroniser arrives after ``STATUS[1]`` has fallen, so it is not taken for
-a snapshot. At the specified clocks the toggle is cleared at least 6
-``core_clk`` cycles (4.1 ns) after ``core_rst_n`` falls and needs two more
-``hclk`` edges to pass the synchroniser (6.6 ns at the least), while
-``STATUS[1]`` falls within two ``hclk`` edges (5 ns). This was added in release 1.2 together with the stale count.
-Release 1.1 loaded ``QSTAT`` and ``QDROP`` from the cleared snapshot register
-in that case and set ``STATUS[2]``.
+synchroniser must not be taken for a snapshot. The toggle is cleared at the
+fifth ``core_clk`` edge after the reset synchroniser first samples
+``core_rst_n`` low (two synchroniser stages, the trunk, the router's leaf and
+the toggle), 2.76 ns at the least. That is later than the first ``hclk``
+edge after the fall, so the slave's synchroniser passes the change on at the
+third ``hclk`` edge at the earliest. ``STATUS[1]`` comes from a two-flop
+synchroniser of ``core_rst_n`` and falls at the second edge, or at the third
+when the first misses the fall, so it is low before the change can be taken.
+This holds while the ``hclk`` period is shorter than four ``core_clk``
+periods (2.5 ns against 2.76 ns). Release 1.1 took that change for a
+snapshot, which loaded ``QSTAT`` and ``QDROP`` from the cleared snapshot
+register and set ``STATUS[2]`` after every second core reset.
+
+A snapshot that is already on its way back when ``core_rst_n`` falls is
+still taken if it passes the synchroniser before ``STATUS[1]`` falls. The
+router clears its snapshot register with the toggle, so such a snapshot can
+read as zeros, as the interface allows. Keeping the register through a core
+reset would close this, but changes 35 registers of the fault router, and is
+left for the next RTL release.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
