@@ -15,7 +15,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final layout into
-``build/handoff``, and ``make signoff`` runs it. The copies that the chip
+``build/handoff``, and ``make signoff`` runs it. From release 1.2 the final
+layout is that of the functional ECO ``stale_status`` on release 1.1's
+routed database. The copies that the chip
 reads are committed under ``views/``.
 
 .. list-table::
@@ -183,7 +185,8 @@ because ``flt_valid`` falls during a core reset without a handshake.
      - any time, it is synchronised inside
    * - ``hresetn``
      - 2 ``hclk`` cycles
-     - on an ``hclk`` rising edge, as AMBA systems provide it
+     - synchronous to ``hclk``: it falls and rises after an ``hclk`` rising
+       edge, within the AHB-Lite input budget
 
 The lengths are those of *Vieques-IOMMU interface*, section "Resets". At
 power-up we assert both resets, start both clocks and release the resets in
@@ -195,7 +198,14 @@ An ``hclk`` reset alone does not disturb lookups or committed tokens. It does
 clear the staging words, ``QSEL`` and the value that ``CTRL`` reads back,
 which returns to ``0x10`` although the lanes keep their enable and depth.
 Software should write ``CTRL`` again after such a reset, so that the register
-reads what the lanes use. A core reset alone leaves the block disabled with a
+reads what the lanes use. Since release 1.2 a status snapshot of a ``QSEL``
+write from before the reset is still taken but dropped: it no longer sets
+``STATUS[2]`` or loads ``QSTAT`` and ``QDROP``, and ``STATUS[0]`` stays 1
+until it has come back. After an ``hclk`` reset software waits for busy to
+read 0 and writes ``QSEL`` again. A snapshot that is on its way back when a
+core reset starts can still load zeros and set ``STATUS[2]``, so after a
+core reset software also writes ``QSEL`` again before it reads ``QSTAT``.
+Both resets must be applied after power-up. A core reset alone leaves the block disabled with a
 tree depth of 1, clears the range cache, the flop tree levels and the queues'
 configured flags, and drops tokens not yet written. Software then repeats the
 whole bring-up below.

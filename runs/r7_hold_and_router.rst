@@ -103,9 +103,11 @@ Fix
   ``tools/flow.mk``), and may use the kit's delay cells (``HB1xp67`` to
   ``HB4xp67``), which add as much hold as three or four of the smallest
   buffers. Placement and its buffering still may not.
-- The SRAM delay cells are sized with 25 ps on top of the repair's margin
-  (``SRAM_HOLD_ALLOWANCE``), for the change from the placement estimate to
-  sign-off's routed clock.
+- The SRAM delay cells are sized with 15 ps on top of the repair's margin
+  (``SRAM_HOLD_ALLOWANCE = 15`` in ``flow/config.mk``), for the change from
+  the placement estimate to sign-off's routed clock. Trials t4 and t15 tried
+  25 ps; t15 was taken back because it moved the placement, so the committed
+  setting, which r7 and r8 used, is 15 ps.
 - The ECO stage gives the cuts the platform's via resistance before it
   extracts, as sign-off's extraction does, and mends slew and capacitance
   again after its hold repair, because a delay cell can land on a long net.

@@ -13,5 +13,21 @@ vieques_iommu,period_ns,0.6896
 vieques_iommu,power_mw,268.723
 vieques_iommu,setup_slack_ns,0.006855
 vieques_iommu,synth_cells,57854
-vieques_iommu,timed_endpoints,89680
+vieques_iommu,timed_endpoints,88512
 vieques_iommu,wire_length_um,772380
+vieques_iommu-stale_status,bench_hit_latency_cycles,6
+vieques_iommu-stale_status,bench_lookups_per_lane_kcycle,999.3
+vieques_iommu-stale_status,bench_miss_latency_cycles,17
+vieques_iommu-stale_status,cell_area_um2,12539.3
+vieques_iommu-stale_status,core_area_um2,62932.1
+vieques_iommu-stale_status,die_area_um2,65254.4
+vieques_iommu-stale_status,excepted_endpoints,1444
+vieques_iommu-stale_status,exceptions,14
+vieques_iommu-stale_status,hold_slack_ns,0.002537
+vieques_iommu-stale_status,max_delays_ns,0.6896
+vieques_iommu-stale_status,period_ns,0.6896
+vieques_iommu-stale_status,power_mw,268.733
+vieques_iommu-stale_status,setup_slack_ns,0.006763
+vieques_iommu-stale_status,synth_cells,57896
+vieques_iommu-stale_status,timed_endpoints,88524
+vieques_iommu-stale_status,wire_length_um,781295
