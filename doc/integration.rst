@@ -9,7 +9,7 @@ its west edge. The chip owns every layer from V7 upwards, over the block as
 elsewhere, and joins the block's supplies from M8. The ports and registers
 are specified in *Vieques-IOMMU interface*, and the design in
 *Vieques-IOMMU specification*. Figures that change from run to run are
-collected under `Figures of run r8`_.
+collected under `Figures of runs r9 and r8`_.
 
 Hand-off views
 --------------
@@ -106,7 +106,7 @@ The chip's registers on the far side of each interface must be clocked at
 the block's mean port-register arrival, so the chip's clock tree has to reach
 the block's clock ports earlier than those registers by the block's insertion
 delay. In other words the clock ports are sinks with the insertion delay given
-under `Figures of run r8`_, and any skew between the chip's registers and
+under `Figures of runs r9 and r8`_, and any skew between the chip's registers and
 that mean comes out of the budgets above. Within the block, the port
 registers of each interface stay within 30 ps of their mean.
 
@@ -150,7 +150,7 @@ The block's static IR drop was measured with ideal supplies on its own M7
 pins. The 3% limit on each rail holds for the path from the chip's bumps to
 the block's cells, so the chip's own drop from its bumps to those pins adds to
 the block's figure and must stay within what is left, as given under
-`Figures of run r8`_.
+`Figures of runs r9 and r8`_.
 
 Placement and keep-out
 ----------------------
@@ -420,44 +420,66 @@ it), and the macro share of power and IR drop, which uses the specified
 macro powers of 2.0 mW for each ``fakeram_256x64``, 1.4 mW for each
 ``fakeram7_128x64`` and 1.1 mW for each ``fakeram7_256x32``.
 
-Figures of run r8
------------------
+Figures of runs r9 and r8
+-------------------------
 
-The figures come from the release run r8 of release 1.1, at SS (0.63 V,
-100 C), TT and FF, with extracted parasitics and 5% OCV. The mean clock
-arrivals and the spreads are those of sign-off's clock check. Release 1.1 changed nothing at the boundary: the
-pins, the abstract and the budgets are those of release 1.0, and only the
-figures below and the timing models moved.
+The figures come from run r9 on the layout of release 1.2, and from the
+release run r8 of release 1.1, at SS (0.63 V, 100 C), TT and FF, with
+extracted parasitics and 5% OCV. The mean clock arrivals and the spreads are
+those of sign-off's clock check. Release 1.1 changed nothing at the
+boundary. Release 1.2 keeps the pins, the abstract, the pin order and the
+budgets, and changes the registers' behaviour after ``hresetn`` (see
+`Resets`_) and the timing models. In the ``func`` models at SS the AHB-Lite
+inputs need up to 155 ps more setup (``ahb_addr`` up to 0.81 ns against
+0.66 ns, within the 1.25 ns budget), ``hresetn`` up to 194 ps more (0.65 ns),
+and the ``hclk`` minimum period is 1.64 ns against 1.11 ns, because reads of
+``QSTAT`` and ``QDROP`` now pass the select of a fresh snapshot. Most
+``core_clk`` arcs moved by less than 1 ps, but the clock-to-output arcs of
+some outputs rose by up to 13.5 ps (``scan_out[13]``, ``flt_data[13]``,
+``rsp_data[6]``) with no change to their cells or wires. The budgets count
+from the port register whose clock arrival is nearest the mean, and the
+ECO's 0.1 ps changes of coupling on the clock nets moved that choice from
+``g_lane1.u_lane1.u_fault_records.g_entry[2].entry[27]`` to
+``u_lane0.u_context.word[28]``, though the mean stayed at 375.0 ps. Sign-off
+reads the same shift, ``rsp_data[6]`` keeping 179 ps of its budget against
+194 ps in release 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - r8
+     - r9 (release 1.2)
+     - r8 (release 1.1)
      - r5 (release 1.0)
    * - mean clock arrival at the ``core_clk`` port registers, SS, TT, FF
      -
+     - 375, 280, 227 ps
      - 375, 280, 227 ps
      - 352, 258, 205 ps
    * - mean clock arrival at the ``hclk`` port registers, SS, TT, FF
      -
      - 188, 140, 113 ps
+     - 188, 140, 113 ps
      - 191, 144, 118 ps
    * - spread of the port registers about their mean, ``core_clk`` (SS)
      - 30 ps
+     - 12.4 ps
      - 12.3 ps
      - 12.1 ps
    * - spread of the port registers about their mean, ``hclk`` (SS)
      - 30 ps
+     - 7.8 ps
      - 7.3 ps
      - 5.6 ps
    * - static IR drop of the block on its own M7 pins, ``VDD`` (TT)
      - 3%, shared with the chip
      - 1.96% (13.7 mV)
      - 1.96% (13.7 mV)
+     - 1.96% (13.7 mV)
    * - static IR drop of the block on its own M7 pins, ``VSS`` (TT)
      - 3%, shared with the chip
+     - 1.88% (13.2 mV)
      - 1.88% (13.2 mV)
      - 1.88% (13.2 mV)
    * - IR drop left for the chip's grid down to the block's pins, ``VDD``
@@ -465,15 +487,19 @@ figures below and the timing models moved.
      -
      - 1.04% and 1.12%
      - 1.04% and 1.12%
+     - 1.04% and 1.12%
    * - power on the sustained workload, TT
      -
+     - 268.7 mW
      - 268.7 mW
      - 268.9 mW
    * - setup slack, ``func`` at SS
      - at least 0
+     - +6.8 ps
      - +6.9 ps
      - +6.7 ps
    * - hold slack, worst corner (FF)
      - at least 0
+     - +2.5 ps
      - +2.3 ps
      - +5.9 ps

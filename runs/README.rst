@@ -108,3 +108,16 @@ has a record beside this table.
      - 0
      - 12,540
      - ``r8_release.rst``
+   * - r9
+     - 361.26 x 180.63
+     - release 1.2: functional ECO ``stale_status`` on r8's routed database
+       (194 cells added, 234 removed, none moved, 632 nets rerouted), whole
+       sign-off of both layouts with the release bars, beside the locked
+       limits, of ``f910dc2``: SIGNOFF PASS on both
+     - +6.8
+     - 0
+     - +2.5
+     - 0 (release 1.1's global route)
+     - 0
+     - 12,539
+     - ``r9_stale_status.rst``
