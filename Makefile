@@ -162,7 +162,7 @@ equivalence: synth
 
 # The ECO's routed netlist against the patched RTL
 eco-equivalence: eco-layout
-	$(MAKE) --no-print-directory run-equivalence EQ_DIR=$(ECO_BUILD)/eqcheck EQ_NETLIST=$(ECO_RESULTS)/6_final.v \
+	$(MAKE) --no-print-directory run-equivalence EQ_DIR=$(ECO_BUILD)/equivalence EQ_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  EQ_RTL=$(ECO_SRC)/rtl EQ_STAGES=$(ECO_SYNTH_DIR)/stages
 
 run-equivalence:
@@ -260,8 +260,8 @@ SIGNOFF_ARGS ?=
 # Release 1.1's layout and the ECO's are signed off side by side, each with
 # its own configuration and folder. The hand-off comes from the ECO's layout
 # and is built ahead of the runs, since the ECO's rebuilt check compares the
-# committed views with it. The own checks and the view checks then run on
-# the ECO's layout.
+# committed views with it. The own checks, the view checks and the proof of
+# the ECO's netlist against the patched RTL then run on the ECO's layout.
 ECO_CONFIG = signoff/vieques_iommu_$(ECO_NAME).toml
 
 signoff: final eco-layout
@@ -274,6 +274,7 @@ signoff: final eco-layout
 	tail -3 $(BUILD)/signoff_base.log; tail -3 $(BUILD)/signoff_eco.log; \
 	$(MAKE) --no-print-directory checks LAYOUT_RESULTS=$(ECO_RESULTS) XCHECK_SOURCES=$(ECO_SRC) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	exit $$status
 
 # The frozen check's exceptions name exactly the cells that the ECO removed

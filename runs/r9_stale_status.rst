@@ -108,7 +108,7 @@ equal to the database's. 58 registers changed (19 of ``QSTAT``, 16 of
 read ``QSTAT`` and ``QDROP`` through), and 3 are new. Their cones come from
 the patched netlist; a database net is reused only where the solver proves
 it equal (512 calls). ``eco/stale_status/eco.tcl`` then runs on the routed
-database in one laypnr session: the edits, the count flops on the clock
+database in one session of the layout tool: the edits, the count flops on the clock
 leaf and scan enable of ``status_count_q[0]`` and after it in the ``hclk``
 chain (843 flops now), a sweep of the cones that nothing reads any more,
 placement of the new cells with every other cell locked, routing of the
@@ -239,11 +239,14 @@ and the ECO's figures::
 
 The ECO's configuration passed every check, the frozen one among them, with
 the goals on its size. Equivalence was proved both by sign-off (the ECO's
-netlist against the patched RTL's synthesis) and by ``make eco-equivalence``
-(against the patched RTL). Coverage on the patched RTL with the patched
-bench is 99.5% of lines and 99.1% of branches, and mutants 28 of 30 and 16
-of 20, with the survivors of r8. The base configuration's figures equal
-r8's to the last digit.
+netlist against the patched RTL's synthesis, and its rtl check against the
+patched RTL) and by the equivalence checker (``make eco-equivalence``),
+which ran in the working tree on the same netlist (SHA-256
+``ce4d062c...8fa9d7cd04`` in both builds) and was not part of
+``make signoff`` at ``f910dc2``. It is now. Coverage on the patched RTL with
+the patched bench is 99.5% of lines and 99.1% of branches, and mutants 28 of
+30 and 16 of 20, with the survivors of r8. The base configuration's figures
+equal r8's to the last digit.
 
 Own checks and checks of the views on the ECO's layout:
 
