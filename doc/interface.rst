@@ -514,7 +514,9 @@ every request accepted after them. Queue tokens go to the fault router and
 take no request slot. A status token takes a snapshot of the selected queue's
 router state into ``QSTAT`` and ``QDROP`` and then sets ``STATUS[2]``. Each
 status token takes one snapshot unless a core reset drops it first, and
-snapshots return in the order of the ``QSEL`` writes. When several are still to come, each one loads ``QSTAT``
+snapshots return in the order of the ``QSEL`` writes. A snapshot always
+holds the values that its token read, also when a core reset starts while
+it is on its way back. When several are still to come, each one loads ``QSTAT``
 and ``QDROP`` as it returns, and only the last one sets ``STATUS[2]``. An
 ``hclk`` reset changes which snapshots count, as the section `Resets`_
 describes.
@@ -662,13 +664,23 @@ reset, queue 7's snapshot is discarded, queue 9's loads ``QSTAT`` and
 
 A core reset drops every status token that has not yet returned its snapshot,
 older ones included, as it drops other tokens. ``QSTAT``, ``QDROP`` and
-``STATUS[2]`` keep their values through a core reset alone, with one
-exception. A snapshot that is on its way back when ``core_rst_n`` falls can
-still be taken in the first two ``hclk`` cycles, before ``STATUS[1]`` falls,
-and by then the router may have cleared it. It then loads ``QSTAT`` and
-``QDROP`` with zeros, and sets ``STATUS[2]`` if no other snapshot was to
-come. Software that resets the core while a ``QSEL`` write is pending
-therefore writes ``QSEL`` again once ``STATUS[1]`` is high.
+``STATUS[2]`` keep their values through a core reset alone. A snapshot that
+the router has taken but the slave has not yet loaded when ``core_rst_n``
+falls is on its way back. It is taken if it passes the slave's synchroniser
+before ``STATUS[1]`` falls, which can happen in the first two ``hclk`` cycles
+of the reset, and is dropped otherwise. A snapshot that is taken loads
+``QSTAT`` and ``QDROP`` with the values that its token read at the router,
+as at any other time, and sets ``STATUS[2]`` if it is the last one to come.
+One that is dropped leaves ``QSTAT``, ``QDROP`` and ``STATUS[2]`` as they
+are. So whenever ``STATUS[2]`` reads 1, ``QSTAT`` and ``QDROP`` hold the
+snapshot of the last ``QSEL`` write, and when it reads 0 with ``STATUS[0]``
+at 0 after a core reset, the snapshot was dropped.
+
+For example, software writes 7 to ``QSEL`` while queue 7 has a tail of 5
+and a drop count of 2, and ``core_rst_n`` falls just after the router has
+read queue 7. Once ``STATUS[1]`` is high again, either ``STATUS[2]`` reads 1
+with ``QSTAT`` showing the tail of 5 and ``QDROP`` 2, or ``STATUS[2]`` reads
+0 and both registers read what they held before the write.
 
 ``hresetn`` alone does not define the token FIFO, the fault router or the
 counts of snapshots still to come. After power-up both resets must be

@@ -468,12 +468,14 @@ comparators and a count register of its own.
 Resets
 ------
 
-All registers use synchronous resets. ``core_rst_n`` is asynchronous and
-passes through a two-flop synchroniser and a registered fan-out tree of at
-most four levels. The tree's last level drives the synchronous resets of the core flops
-and is ORed into the enable of each clock gate, so that gated flops see their
-reset too. A second two-flop synchroniser and one register bring the core
-reset into ``hclk`` for the write side of the token FIFO and for ``STATUS[1]``.
+All resets are synchronous. Registers that a reset need not define have none,
+such as the token registers and the router's status snapshot. ``core_rst_n``
+is asynchronous and passes through a two-flop synchroniser and a registered
+fan-out tree of at most four levels. The tree's last level drives the
+synchronous resets of the core flops and is ORed into the enable of each clock
+gate, so that gated flops see their reset too. A second two-flop synchroniser
+and one register bring the core reset into ``hclk`` for the write side of the
+token FIFO and for ``STATUS[1]``.
 ``hresetn`` is released on an ``hclk`` edge, as AMBA systems provide it, and
 resets the AHB-Lite slave directly, so the slave leaves reset in the same
 cycle as the fabric's masters.
@@ -525,12 +527,17 @@ periods (2.5 ns against 2.76 ns). Release 1.1 took that change for a
 snapshot, which loaded ``QSTAT`` and ``QDROP`` from the cleared snapshot
 register and set ``STATUS[2]`` after every second core reset.
 
+The router's snapshot register has no reset, unlike the toggle beside it.
 A snapshot that is already on its way back when ``core_rst_n`` falls is
-still taken if it passes the synchroniser before ``STATUS[1]`` falls. The
-router clears its snapshot register with the toggle, so such a snapshot can
-read as zeros, as the interface allows. Keeping the register through a core
-reset would close this, but changes 35 registers of the fault router, and is
-left for the next RTL release.
+still taken if it passes the slave's synchroniser before ``STATUS[1]``
+falls, and it then loads the values that its token read, since the core
+reset leaves the register alone. A snapshot that misses ``STATUS[1]`` is
+dropped with the tokens, and the slave clears both counts. Releases 1.1 and
+1.2 cleared the register with the toggle, so such a snapshot read as zeros.
+After power-up the register is unknown until the first status token. The
+slave loads ``QSTAT`` and ``QDROP`` from it only on a change of the toggle,
+and the core reset clears both ends of the toggle pair, so the unknown value
+never reaches a register that software reads.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
