@@ -127,6 +127,54 @@ run-eco-layout:
 eco-bench: eco-sources
 	bash $(ECO_SRC)/tb/run_bench.sh
 
+# Metal-only ECO
+# keep_snapshot changes release 1.2's routed layout by moving pins of
+# existing cells, on the metal layers alone. Its sources are the frozen RTL
+# and testbench with both ECOs' patches applied in order. Its netlist is
+# synthesized only for sign-off's comparison, since the layout keeps every
+# cell. The script's dry run lists the pins that it would move.
+METAL_NAME = keep_snapshot
+METAL_DIR = eco/$(METAL_NAME)
+METAL_BUILD = $(BUILD)/eco/$(METAL_NAME)
+METAL_SRC = $(METAL_BUILD)/src
+METAL_SYNTH_DIR = $(METAL_BUILD)/synth
+METAL_RESULTS = $(FLOW_WORK)/results/asap7/vieques_iommu/$(METAL_NAME)
+METAL_REPORTS = $(FLOW_WORK)/reports/asap7/vieques_iommu/$(METAL_NAME)
+METAL_LOGS = $(FLOW_WORK)/logs/asap7/vieques_iommu/$(METAL_NAME)
+METAL_PATCHES = $(ECO_PATCHES) $(METAL_DIR)/rtl.patch $(METAL_DIR)/tb.patch
+
+.PHONY: metal-sources metal-synth metal-layout metal-dry-run metal-bench metal-equivalence \
+  run-metal-sources run-metal-synth run-metal-layout
+
+metal-sources:
+	$(call stage,metal-sources,,$(RTL) $(wildcard models/*.sv tb/*) $(METAL_PATCHES),$(METAL_SRC)/tb/runs.txt)
+
+metal-synth: technology metal-sources
+	$(call stage,metal-synth,metal-sources,tools/synth.tcl $(FUNC_SDC),$(METAL_SYNTH_DIR)/vieques_iommu.v)
+
+metal-layout: eco-layout
+	$(call stage,metal-layout,eco-layout,$(METAL_DIR)/eco.tcl scripts/eco_hold_nets.py,$(METAL_RESULTS)/6_final.gds)
+
+run-metal-sources:
+	$(MAKE) --no-print-directory run-eco-sources ECO_NAME=$(METAL_NAME) ECO_PATCHES="$(METAL_PATCHES)"
+
+run-metal-synth:
+	$(MAKE) --no-print-directory run-eco-synth ECO_NAME=$(METAL_NAME)
+
+run-metal-layout:
+	$(flow_metal_eco)
+
+metal-dry-run: eco-layout
+	$(metal_dry_run)
+
+metal-bench: metal-sources
+	bash $(METAL_SRC)/tb/run_bench.sh
+
+# The metal-only ECO's routed netlist against the RTL with both patches
+metal-equivalence: metal-layout metal-synth
+	$(MAKE) --no-print-directory run-equivalence EQ_DIR=$(METAL_BUILD)/equivalence EQ_NETLIST=$(METAL_RESULTS)/6_final.v \
+	  EQ_RTL=$(METAL_SRC)/rtl EQ_STAGES=$(METAL_SYNTH_DIR)/stages
+
 .PHONY: run-technology run-synth run-floorplan run-place run-cts run-route run-eco run-final
 
 run-technology:
@@ -257,24 +305,28 @@ congestion-picture: final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-# Release 1.1's layout and the ECO's are signed off side by side, each with
-# its own configuration and folder. The hand-off comes from the ECO's layout
-# and is built ahead of the runs, since the ECO's rebuilt check compares the
-# committed views with it. The own checks, the view checks and the proof of
-# the ECO's netlist against the patched RTL then run on the ECO's layout.
+# Release 1.1's layout and both ECOs' layouts are signed off side by side,
+# each with its own configuration and folder. The hand-off comes from the
+# metal-only ECO's layout and is built ahead of the runs, since its rebuilt
+# check compares the committed views with it. The own checks and the view
+# checks then run on that layout, and each ECO's routed netlist is proved
+# against its patched RTL.
 ECO_CONFIG = signoff/vieques_iommu_$(ECO_NAME).toml
+METAL_CONFIG = signoff/vieques_iommu_$(METAL_NAME).toml
 
-signoff: final eco-layout
+signoff: final eco-layout metal-layout metal-synth
 	$(MAKE) --no-print-directory eco-except
 	$(MAKE) --no-print-directory handoff
 	status=0; \
 	signoff run signoff/vieques_iommu.toml -j 5 $(SIGNOFF_ARGS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
 	signoff run $(ECO_CONFIG) -j 5 $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	tail -3 $(BUILD)/signoff_base.log; tail -3 $(BUILD)/signoff_eco.log; \
-	$(MAKE) --no-print-directory checks LAYOUT_RESULTS=$(ECO_RESULTS) XCHECK_SOURCES=$(ECO_SRC) || status=1; \
+	signoff run $(METAL_CONFIG) -j 5 $(SIGNOFF_ARGS) > $(BUILD)/signoff_metal.log 2>&1 & metal=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$metal || status=1; \
+	tail -3 $(BUILD)/signoff_base.log; tail -3 $(BUILD)/signoff_eco.log; tail -3 $(BUILD)/signoff_metal.log; \
+	$(MAKE) --no-print-directory checks LAYOUT_RESULTS=$(METAL_RESULTS) XCHECK_SOURCES=$(METAL_SRC) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory metal-equivalence || status=1; \
 	exit $$status
 
 # The frozen check's exceptions name exactly the cells that the ECO removed
@@ -288,7 +340,7 @@ eco-except: eco-layout
 # of sign-off on the routed design (open items would be listed in
 # signoff/pending), the own target checks and equivalence of the routed
 # netlist with the RTL. .ci/run calls the steps one by one and counts them.
-CI_FUNCTION_STEPS = test-function bench lanes1 test-router test-eco-function eco-bench
+CI_FUNCTION_STEPS = test-function bench lanes1 test-router test-eco-function metal-bench
 CI_LAYOUT_STEPS = flow test-early test-layout test-overflow checks equivalence
 TEST_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
@@ -299,9 +351,10 @@ test: $(TEST_STEPS)
 test-function:
 	signoff run signoff/vieques_iommu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
-# The ECO's function checks on the patched RTL and testbench
-test-eco-function: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco_function
+# The function checks of the last ECO, on the RTL and testbench with both
+# patches. Its testbench holds every run of the first ECO's.
+test-eco-function: metal-sources
+	signoff run $(METAL_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco_function
 
 test-early: place
 	signoff run signoff/vieques_iommu.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
@@ -344,7 +397,7 @@ paths:
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
-HANDOFF_RESULTS = $(ECO_RESULTS)
+HANDOFF_RESULTS = $(METAL_RESULTS)
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
 VIEWS = vieques_iommu.lef vieques_iommu_pin_order.csv \
   $(foreach mode,func shift,$(foreach corner,slow fast,vieques_iommu_$(mode)_$(corner).lib))
@@ -359,7 +412,7 @@ HANDOFF_FAST_LIBS = $(call handoff_libs,$(FAST_LIBS))
 
 .PHONY: check-views views
 
-handoff: eco-layout
+handoff: metal-layout
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)/liberty
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/vieques_iommu.gds

@@ -84,41 +84,3 @@ max = 234
 [[goal]]
 figure = "nets_rerouted"
 max = 640
-
-# Hand-off views: two own checks with a planted fault each, and the committed
-# views proved equal to the hand-off that make signoff builds before the run.
-
-[[fault]]
-name = "views_timing_model"
-build = "python3 tests/faults/views_model_arc.py"
-command = "make check-timing-model"
-says = "flt_ready setup: the model's slack"
-needs = [
-  "build/handoff/vieques_iommu.v",
-  "build/handoff/vieques_iommu_slow.spef",
-  "build/handoff/vieques_iommu_fast.spef",
-  "build/handoff/vieques_iommu_func_slow.lib",
-  "build/handoff/vieques_iommu_func_fast.lib",
-  "build/handoff/vieques_iommu_shift_slow.lib",
-  "build/handoff/vieques_iommu_shift_fast.lib",
-  "build/handoff/work/liberty/*.lib",
-]
-
-[[fault]]
-name = "views_abstract"
-build = "python3 tests/faults/views_abstract_pin.py"
-command = "make check-abstract"
-says = "pin req_valid[0] touches west, the pin order gives the south edge"
-needs = ["build/handoff/vieques_iommu.v", "$eco_results/6_final.def"]
-
-[[rebuilt]]
-committed = "views/vieques_iommu.lef"
-built = "build/handoff/vieques_iommu.lef"
-
-[[rebuilt]]
-committed = "views/vieques_iommu_*.lib"
-built = "build/handoff/vieques_iommu_*.lib"
-
-[[rebuilt]]
-committed = "views/vieques_iommu_pin_order.csv"
-built = "build/handoff/vieques_iommu_pin_order.csv"
