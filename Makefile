@@ -127,6 +127,9 @@ run-eco-layout:
 eco-bench: eco-sources
 	bash $(ECO_SRC)/tb/run_bench.sh
 
+# Busy with and without the stale count, by a bounded formal comparison
+include tests/busy/busy.mk
+
 # Metal-only ECO
 # keep_snapshot changes release 1.2's routed layout by moving pins of
 # existing cells, on the metal layers alone. Its sources are the frozen RTL
@@ -327,6 +330,7 @@ signoff: final eco-layout metal-layout metal-synth
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory metal-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-busy > $(BUILD)/check_busy.log 2>&1 || { tail -5 $(BUILD)/check_busy.log; status=1; }; \
 	exit $$status
 
 # The frozen check's exceptions name exactly the cells that the ECO removed
