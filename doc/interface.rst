@@ -517,16 +517,19 @@ status token takes one snapshot unless a core reset drops it first, and
 snapshots return in the order of the ``QSEL`` writes. A snapshot always
 holds the values that its token read, also when a core reset starts while
 it is on its way back. When several are still to come, each one loads ``QSTAT``
-and ``QDROP`` as it returns, and only the last one sets ``STATUS[2]``. An
-``hclk`` reset changes which snapshots count, as the section `Resets`_
-describes.
+and ``QDROP`` as it returns, and only the last one sets ``STATUS[2]``. A
+``QSEL`` write whose last data-phase cycle ends at the edge at which a
+snapshot returns makes that snapshot not the last: the snapshot still loads
+``QSTAT`` and ``QDROP``, and the write clears ``STATUS[2]``. An ``hclk``
+reset changes which snapshots count, as the section `Resets`_ describes.
 
 ``STATUS[0]`` (busy) is set from the data phase of a write that sends a token
 until every table write of that token has been done, and while any status
 snapshot is still to come, including one of a ``QSEL`` write from before an
 ``hclk`` reset. Once software has read busy as 0, every request accepted after
 that read sees all tokens sent before it, and every status snapshot that was
-still to come has returned.
+still to come has returned, unless a core reset has dropped them since they
+were sent.
 
 Busy is short on an idle block. Take a write that sends one token while the
 FIFO holds no other, no snapshot is pending and no request is in flight, with
@@ -643,16 +646,17 @@ accepts a transfer in the first cycle after ``hresetn`` rises.
 
 A status token that entered the FIFO before the reset still takes its
 snapshot, wherever it is when ``hresetn`` falls: in the FIFO, at the fault
-router, or on its way back. Such a token is older than the reset. It counts
-as entered when its ``QSEL`` write's last data-phase cycle ends at or before
-the first ``hclk`` rising edge at which ``hresetn`` is low, even though the
-slave is reset at that edge. The slave discards the snapshot of an older
-token, which leaves ``QSTAT``, ``QDROP`` and ``STATUS[2]`` as they are. Only
-the snapshot of a ``QSEL`` write accepted after ``hresetn`` rises loads
-``QSTAT`` and ``QDROP``, and the last of those sets ``STATUS[2]``.
-``STATUS[0]`` stays 1 until the snapshots of older tokens have returned as
-well, so after an ``hclk`` reset software waits for busy to read 0, and then
-for ``STATUS[2]``, as it does at any other time.
+router, or on its way back. Such a token is older than the reset. It counts as
+entered when its ``QSEL`` write's last data-phase cycle ends at or before the
+first ``hclk`` rising edge at which ``hresetn`` is low, even though the slave
+is reset at that edge. The slave discards the snapshot of an older token,
+which leaves ``QSTAT``, ``QDROP`` and ``STATUS[2]`` as they are, and
+acknowledges it to the router as it does every snapshot, so the next status
+token is not held up. Only the snapshot of a ``QSEL`` write accepted after
+``hresetn`` rises loads ``QSTAT`` and ``QDROP``, and the last of those sets
+``STATUS[2]``. ``STATUS[0]`` stays 1 until the snapshots of older tokens have
+returned as well, so after an ``hclk`` reset software waits for busy to read
+0, and then for ``STATUS[2]``, as it does at any other time.
 
 For example, software writes 7 to ``QSEL``, and ``hresetn`` is low for 2
 cycles before queue 7's snapshot returns. If software writes nothing more,
@@ -662,19 +666,20 @@ that return. If software writes 9 to ``QSEL`` in the first cycle after the
 reset, queue 7's snapshot is discarded, queue 9's loads ``QSTAT`` and
 ``QDROP`` and sets ``STATUS[2]``, and ``STATUS[0]`` reads 1 until then.
 
-A core reset drops every status token that has not yet returned its snapshot,
-older ones included, as it drops other tokens. ``QSTAT``, ``QDROP`` and
-``STATUS[2]`` keep their values through a core reset alone. A snapshot that
-the router has taken but the slave has not yet loaded when ``core_rst_n``
+A core reset drops every status token whose snapshot the router has not yet
+taken, older ones included, as it drops other tokens, and drops a snapshot on
+its way back unless the slave still takes it, as below. ``QSTAT``, ``QDROP``
+and ``STATUS[2]`` keep their values through a core reset alone. A snapshot
+that the router has taken but the slave has not yet loaded when ``core_rst_n``
 falls is on its way back. It is taken if it passes the slave's synchroniser
 before ``STATUS[1]`` falls, which can happen in the first two ``hclk`` cycles
 of the reset, and is dropped otherwise. A snapshot that is taken loads
-``QSTAT`` and ``QDROP`` with the values that its token read at the router,
-as at any other time, and sets ``STATUS[2]`` if it is the last one to come.
-One that is dropped leaves ``QSTAT``, ``QDROP`` and ``STATUS[2]`` as they
-are. So whenever ``STATUS[2]`` reads 1, ``QSTAT`` and ``QDROP`` hold the
-snapshot of the last ``QSEL`` write, and when it reads 0 with ``STATUS[0]``
-at 0 after a core reset, the snapshot was dropped.
+``QSTAT`` and ``QDROP`` with the values that its token read at the router, as
+at any other time, and sets ``STATUS[2]`` if it is the last one to come. One
+that is dropped leaves ``QSTAT``, ``QDROP`` and ``STATUS[2]`` as they are. So
+whenever ``STATUS[2]`` reads 1, ``QSTAT`` and ``QDROP`` hold the snapshot of
+the last ``QSEL`` write, and when it reads 0 with ``STATUS[0]`` at 0 after a
+core reset, the snapshot was dropped.
 
 For example, software writes 7 to ``QSEL`` while queue 7 has a tail of 5
 and a drop count of 2, and ``core_rst_n`` falls just after the router has
@@ -683,8 +688,13 @@ with ``QSTAT`` showing the tail of 5 and ``QDROP`` 2, or ``STATUS[2]`` reads
 0 and both registers read what they held before the write.
 
 ``hresetn`` alone does not define the token FIFO, the fault router or the
-counts of snapshots still to come. After power-up both resets must be
-applied before the block is used.
+counts of snapshots still to come. After power-up both resets must be applied
+before the block is used, and ``core_rst_n`` must be low for at least 4
+``hclk`` cycles before ``hresetn`` rises, so that ``STATUS[1]`` is already low
+when the slave leaves reset. The router's snapshot register is unknown until
+the first status token, and the slave must not take it before the core reset
+has cleared the toggle pair. Holding both resets low from power-up,
+``hresetn`` for at least 4 ``hclk`` cycles, meets this.
 
 While disabled, every request is denied with cause 1 and makes no fault
 record. SRAM contents are unknown after power-up, so software writes every

@@ -474,8 +474,9 @@ is asynchronous and passes through a two-flop synchroniser and a registered
 fan-out tree of at most four levels. The tree's last level drives the
 synchronous resets of the core flops and is ORed into the enable of each clock
 gate, so that gated flops see their reset too. A second two-flop synchroniser
-and one register bring the core reset into ``hclk`` for the write side of the
-token FIFO and for ``STATUS[1]``.
+brings ``core_rst_n`` into ``hclk``. Its output is ``STATUS[1]`` and the
+synchronous reset of the token FIFO's write side and of the slave's
+handshake registers, which clear at the next edge.
 ``hresetn`` is released on an ``hclk`` edge, as AMBA systems provide it, and
 resets the AHB-Lite slave directly, so the slave leaves reset in the same
 cycle as the fabric's masters.
@@ -517,27 +518,34 @@ clears the router's toggle, and the change that this makes at the slave's
 synchroniser must not be taken for a snapshot. The toggle is cleared at the
 fifth ``core_clk`` edge after the reset synchroniser first samples
 ``core_rst_n`` low (two synchroniser stages, the trunk, the router's leaf and
-the toggle), 2.76 ns at the least. That is later than the first ``hclk``
-edge after the fall, so the slave's synchroniser passes the change on at the
-third ``hclk`` edge at the earliest. ``STATUS[1]`` comes from a two-flop
-synchroniser of ``core_rst_n`` and falls at the second edge, or at the third
-when the first misses the fall, so it is low before the change can be taken.
-This holds while the ``hclk`` period is shorter than four ``core_clk``
-periods (2.5 ns against 2.76 ns). Release 1.1 took that change for a
-snapshot, which loaded ``QSTAT`` and ``QDROP`` from the cleared snapshot
-register and set ``STATUS[2]`` after every second core reset.
+the toggle), 2.76 ns at the least after the fall. If the first ``hclk`` edge
+after the fall catches it, ``STATUS[1]`` is low from the second edge, and the
+toggle's change, sampled at the first edge at the earliest, passes the slave's
+synchroniser at the second edge at the earliest, when the take is already
+gated off. If the first edge misses the fall, the fall came within that edge's
+aperture, so the toggle's change comes after it and passes at the third edge
+at the earliest, when ``STATUS[1]`` is already low. This holds at any ratio of
+the clocks, as long as ``core_rst_n`` reaches the two synchronisers within
+2.76 ns of each other. Release 1.1 took that change for a snapshot, which
+loaded ``QSTAT`` and ``QDROP`` from the cleared snapshot register and set
+``STATUS[2]`` after every second core reset.
 
-The router's snapshot register has no reset, unlike the toggle beside it.
-A snapshot that is already on its way back when ``core_rst_n`` falls is
-still taken if it passes the slave's synchroniser before ``STATUS[1]``
-falls, and it then loads the values that its token read, since the core
-reset leaves the register alone. A snapshot that misses ``STATUS[1]`` is
-dropped with the tokens, and the slave clears both counts. Releases 1.1 and
-1.2 cleared the register with the toggle, so such a snapshot read as zeros.
-After power-up the register is unknown until the first status token. The
-slave loads ``QSTAT`` and ``QDROP`` from it only on a change of the toggle,
-and the core reset clears both ends of the toggle pair, so the unknown value
-never reaches a register that software reads.
+The slave acknowledges every toggle change that passes its synchroniser while
+``STATUS[1]`` is high, whether it loads the snapshot or discards it as stale,
+so a discarded snapshot never holds up the next status token.
+
+The router's snapshot register has no reset, unlike the toggle beside it. A
+snapshot that is already on its way back when ``core_rst_n`` falls is still
+taken if it passes the slave's synchroniser before ``STATUS[1]`` falls, and it
+then loads the values that its token read, since the core reset leaves the
+register alone. A snapshot that misses ``STATUS[1]`` is dropped with the
+tokens, and the slave clears both counts. Releases 1.1 and 1.2 cleared the
+register with the toggle, so such a snapshot read as zeros. After power-up the
+register is unknown until the first status token. The slave loads ``QSTAT``
+and ``QDROP`` from it only on a change of the toggle, and the core reset
+clears both ends of the toggle pair. The interface requires the core reset to
+reach the slave before ``hresetn`` releases it after power-up, so the unknown
+value never reaches a register that software reads.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -859,6 +867,18 @@ review or a failing test, and is recorded with it.
      - the router's queue registers and selects carried 84% of the M2 and
        M4 demand at the hot spot of r5's global routing
        (``runs/r5_routing_room.rst``)
+   * - ``09a1012``
+     - functional ECO ``stale_status``: the slave drops the snapshot of a
+       ``QSEL`` write from before an ``hresetn`` by a stale count, and takes
+       no snapshot while ``STATUS[1]`` is low (section "Resets")
+     - a status token older than an ``hclk`` reset set ``STATUS[2]``, and
+       the toggle's clear at a core reset was taken for a snapshot
+       (``runs/r9_stale_status.rst``)
+   * - ``5659024``
+     - metal-only ECO ``keep_snapshot``: the router's snapshot register has
+       no reset (section "Resets")
+     - a snapshot on its way back at a core reset loaded zeros
+       (``runs/r10_keep_snapshot.rst``)
 
 The outline stays as set at the freeze.
 
