@@ -29,6 +29,7 @@ def without_port(text, port):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--golden", type=Path, help="a netlist to prove against, in place of the RTL's ref.v")
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--stages", type=Path, required=True)
     parser.add_argument("--lib", type=Path, action="append", required=True)
@@ -44,20 +45,32 @@ def main():
     for port in args.remove_port:
         text = without_port(text, port)
     (inputs / "netlist.v").write_text(text)
+    if args.golden:
+        golden = args.golden.read_text()
+        for port in args.remove_port:
+            golden = without_port(golden, port)
+        (inputs / "golden.v").write_text(golden)
     shutil.rmtree(inputs / "stages", ignore_errors=True)
     shutil.copytree(args.stages.resolve(), inputs / "stages")
 
     libraries = ", ".join(f"'{lib.resolve()}'" for lib in args.lib)
     clocks = ", ".join(f"'{clock}'" for clock in CLOCKS)
+    # A synthesized golden holds library cells and macros alone, like the
+    # netlist, so it needs neither the boxes of ref.v nor word cells.
+    if args.golden:
+        paths = "  - 'in/golden.v'\n  - 'in/netlist.v'"
+        coarse = "false"
+    else:
+        paths = "  - ['in/ref.v', 'in/ref.v.boxes']\n  - ['in/netlist.v', 'in/ref.v.boxes']"
+        coarse = "true"
     job = f"""input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/netlist.v', 'in/ref.v.boxes']
+{paths}
 verilog_design1_top: '{TOP}'
 verilog_design2_top: '{TOP}'
 liberty_files: [{libraries}]
 mode: replace
 golden_x: free
-coarse_cells: true
+coarse_cells: {coarse}
 clock: [{clocks}]
 control_rule: off
 constants: {{scan_en: 0}}

@@ -140,6 +140,17 @@ define prove_equivalence
 	  status=$$?; tail -5 run.log; exit $$status
 endef
 
+# A netlist against another that the RTL was proved against, such as a
+# routed netlist against its synthesized netlist
+define prove_netlists
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	python3 tools/eqcheck_job.py --golden $(EQ_GOLDEN) --netlist $(EQ_NETLIST) --stages $(EQ_STAGES) \
+	  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out $(EQ_DIR)
+	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; exit $$status
+endef
+
 # Unknown-value check after reset, in the four-state simulator
 define run_xcheck
 	XCHECK_SOURCES=$(XCHECK_SOURCES) XCHECK_NETLIST=$(XCHECK_NETLIST) bash tools/run_xcheck.sh
