@@ -147,7 +147,7 @@ METAL_LOGS = $(FLOW_WORK)/logs/asap7/vieques_iommu/$(METAL_NAME)
 METAL_PATCHES = $(ECO_PATCHES) $(METAL_DIR)/rtl.patch $(METAL_DIR)/tb.patch
 
 .PHONY: metal-sources metal-synth metal-layout metal-dry-run metal-bench metal-equivalence \
-  run-metal-sources run-metal-synth run-metal-layout
+  run-metal-sources run-metal-synth run-metal-layout run-netlist-equivalence
 
 metal-sources:
 	$(call stage,metal-sources,,$(RTL) $(wildcard models/*.sv tb/*) $(METAL_PATCHES),$(METAL_SRC)/tb/runs.txt)
@@ -173,10 +173,20 @@ metal-dry-run: eco-layout
 metal-bench: metal-sources
 	bash $(METAL_SRC)/tb/run_bench.sh
 
-# The metal-only ECO's routed netlist against the RTL with both patches
+# The metal-only ECO's routed netlist against the RTL with both patches, in
+# two steps: the RTL against its synthesized netlist, and that netlist
+# against the routed one. The routed netlist's snapshot logic is release
+# 1.2's with seven pins moved, far from what synthesis of the patched RTL
+# builds, and the direct proof found no relation between the registers
+# within its hour (run r10).
 metal-equivalence: metal-layout metal-synth
-	$(MAKE) --no-print-directory run-equivalence EQ_DIR=$(METAL_BUILD)/equivalence EQ_NETLIST=$(METAL_RESULTS)/6_final.v \
-	  EQ_RTL=$(METAL_SRC)/rtl EQ_STAGES=$(METAL_SYNTH_DIR)/stages
+	$(MAKE) --no-print-directory run-equivalence EQ_DIR=$(METAL_BUILD)/equivalence_synth \
+	  EQ_NETLIST=$(METAL_SYNTH_DIR)/vieques_iommu.v EQ_RTL=$(METAL_SRC)/rtl EQ_STAGES=$(METAL_SYNTH_DIR)/stages
+	$(MAKE) --no-print-directory run-netlist-equivalence EQ_DIR=$(METAL_BUILD)/equivalence \
+	  EQ_GOLDEN=$(METAL_SYNTH_DIR)/vieques_iommu.v EQ_NETLIST=$(METAL_RESULTS)/6_final.v EQ_STAGES=$(METAL_SYNTH_DIR)/stages
+
+run-netlist-equivalence:
+	$(prove_netlists)
 
 .PHONY: run-technology run-synth run-floorplan run-place run-cts run-route run-eco run-final
 
