@@ -318,7 +318,7 @@ synchroniser, two writes before the reset, both resets together and
 overlapping, a transfer in the first cycle after each reset, and a write
 whose last data-phase cycle ends at the reset's first edge. Eight findings
 followed. The RTL already did what H1, H2 and H4 ask, but the text did not
-say so. H3 is left open.
+say so. H3 was left open and is fixed in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -354,13 +354,14 @@ say so. H3 is left open.
        ``STATUS[2]`` rises. The window is about one ``hclk`` cycle at each
        core reset.
      - serious
-     - Open. The fix is to keep the router's snapshot register through a
-       core reset, which changes 35 core-domain registers beside the fault
-       buffer, where routing is tightest, and was left out of this ECO. The
-       interface states the exception, and software writes ``QSEL`` again
-       after a core reset. Release 1.1 also loaded zeros after every second
+     - Fixed in release 1.3 by the metal-only ECO ``keep_snapshot``: the
+       router's snapshot register has no reset, so a snapshot taken in that
+       window holds its token's values (section "Status snapshots across a
+       core reset in release 1.3"). Release 1.2 stated it as an exception
+       of the interface. Release 1.1 also loaded zeros after every second
        core reset with no snapshot pending; release 1.2 ends that.
-     - ``+test=hstatus`` accepts zeros only in this window
+     - ``+test=hstatus`` (core reset swept over the snapshot's return, no
+       zeros accepted)
    * - H4
      - The timing argument that the toggle's clear never passes as a
        snapshot gave ``STATUS[1]`` two ``hclk`` edges and the toggle six
@@ -403,3 +404,83 @@ say so. H3 is left open.
        register, which the specification now says, so the bound stays 6.
      - none
 
+Status snapshots across a core reset in release 1.3
+---------------------------------------------------
+
+The rule that a snapshot keeps its values through a core reset
+(*Vieques-IOMMU interface*, sections "Table writes" and "Resets", and the
+specification's section "Resets") was written before the RTL patch and
+reviewed from the requirements, the specification and the interface alone,
+by a review that had no part in it. It worked the core reset falling in each
+cycle of a snapshot's return at its minimum length, both resets together and
+overlapping each way, two ``QSEL`` writes before the core reset, a ``QSEL``
+write and a ``QSTAT`` read in the first cycle after each reset, and power-up
+with the snapshot register unknown. Six findings followed. The RTL already
+did what K2, K3 and K4 ask, and the text now says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - After power-up, if ``hresetn`` rises before the core reset has
+       reached the ``hclk`` side, the slave can take the unknown snapshot
+       register while ``STATUS[1]`` is still unknown or high, and a core
+       reset no longer clears it, so ``QSTAT`` reads unknown bits after
+       both resets.
+     - moderate
+     - The interface requires ``core_rst_n`` low for at least 4 ``hclk``
+       cycles before ``hresetn`` rises after power-up, which holding both
+       resets from power-up meets.
+     - four-state check (reads of ``STATUS``, ``QSTAT`` and ``QDROP``
+       before and after a snapshot)
+   * - K2
+     - The specification described the ``hclk`` side's view of the core
+       reset both as a two-flop synchroniser and as a synchroniser and a
+       register. With the register, the toggle's clear could pass as a
+       snapshot at ``hclk`` below 362 MHz.
+     - moderate
+     - The text now gives the RTL's structure, a bare two-flop synchroniser
+       whose output is ``STATUS[1]`` and gates the take, and the argument
+       that the clear is never taken at any clock ratio.
+     - ``+test=hstatus`` (core reset after completed snapshots, toggle at
+       both values; core reset swept over four phases of ``hclk``)
+   * - K3
+     - A ``QSEL`` write that ends at the edge at which an earlier snapshot
+       returns. If the arrival's set of ``STATUS[2]`` won, a core reset that
+       then drops the new token would leave ``STATUS[2]`` at 1 with the
+       earlier queue's values.
+     - serious
+     - The interface states that such a snapshot is not the last: it loads
+       ``QSTAT`` and ``QDROP``, and the write clears ``STATUS[2]``, as the
+       RTL does.
+     - ``+test=hstatus`` (second write stepped across the first's return,
+       alone and with a core reset)
+   * - K4
+     - Neither document said that a snapshot discarded as stale is
+       acknowledged to the router. Without that, the next status token
+       would wait at the router for good and busy would stay 1.
+     - moderate
+     - The specification and the interface say that every snapshot that
+       passes the synchroniser while ``STATUS[1]`` is high is
+       acknowledged, taken or discarded, as the RTL does.
+     - ``+test=hstatus`` (writes after an ``hresetn`` with a stale
+       snapshot to come)
+   * - K5
+     - "A core reset drops every status token that has not yet returned its
+       snapshot" contradicted the window in which a snapshot on its way
+       back is still taken, and the promise of busy at 0 did not allow for
+       tokens that a core reset drops.
+     - wording
+     - Reworded.
+     - none
+   * - K6
+     - The table of changes after the RTL freeze recorded neither ECO.
+     - wording
+     - Both are in the specification's table.
+     - none
