@@ -42,66 +42,101 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
          fail($sformatf("%s: QSTAT/QDROP read %h/%0d after it, expected %s", label, qstat, qdrop,
                         snapshot_text(old_state)));
      end
-@@ -2833,6 +2832,488 @@
+@@ -2833,12 +2832,564 @@
      status_cases++;
    endtask
  
-+  // Core resets over the return of a snapshot. The snapshot handshake inside
-+  // the block is watched only to place the fall and to sort the outcomes.
-+  int window_taken[3] = '{default: 0};
-+  int window_dropped[3] = '{default: 0};
-+  bit [3:0] window_quarters[3] = '{default: 0};
++  // Core resets across the return of a snapshot. The fall is placed from the
++  // edge that ends a QSEL write, and back-to-back QSTAT reads show the edge,
++  // if any, at which each snapshot loaded.
++  int window_taken = 0;
++  int window_dropped = 0;
++  int window_before = 0;
++  bit [3:0] window_quarters[2] = '{default: 0};
 +  int window_both = 0;
 +  int window_pairs = 0;
 +  int window_cases = 0;
 +  int window_unjudged = 0;
-+  longint toggle_changes = 0;
-+  realtime toggle_time = 0;
-+  realtime hclk_rise_time = 0;
++  // Return lags in hclk cycles: [0] for a lone or first QSEL write, [1] for
++  // the second of two written back to back
++  int lag_lowest[2] = '{1000, 1000};
++  int lag_highest[2] = '{0, 0};
 +
-+  always @(dut.u_fault_router.snap_toggle_q) begin
-+    toggle_changes++;
-+    toggle_time = $realtime;
-+  end
++  // Eight write edges in a row meet 29 core cycles, so they cover every
++  // phase of the core clock to within 0.09 ns
++  task automatic measure_return_lags();
++    snapshot_t shapes[3];
++    int targets[3] = '{7, 9, 20};
++    int write_ids[2];
++    int picks[2];
++    int first_read;
++    int lag;
++    longint start;
++    longint loaded[2];
++    bit [31:0] value;
++    bit error;
 +
-+  always @(posedge hclk) hclk_rise_time = $realtime;
++    for (int k = 0; k < 3; k++) shapes[k] = queue_snapshot(targets[k]);
++    for (int phase = 0; phase < 8; phase++) begin
++      wait_tables();
++      read_register(ADDRESS_QSTAT, value, error);
++      picks[0] = (value === shapes[0].stat) ? 1 : 0;
++      picks[1] = (value === shapes[0].stat || value === shapes[1].stat) ? 2 : 1;
++      start = hclk_cycle + 4;
++      start += (64 + phase - start % 8) % 8;
++      until_hclk_cycle(start - 2);
++      for (int k = 0; k < 2; k++) ahb_post(ADDRESS_QSEL, 1, 32'(targets[picks[k]]), write_ids[k]);
++      first_read = ahb_next_id;
++      for (int k = 0; k < 24; k++) post_read(ADDRESS_QSTAT);
++      ahb_drain();
 +
-+  // 0: toggle changed at the router, 1 and 2: in the slave's synchroniser,
-+  // taken at the next hclk edge from stage 2. -1: none on its way back.
-+  function automatic int snapshot_position();
-+    logic stage1;
-+    logic stage2;
-+    stage1 = dut.u_ahb_slave.u_snap_toggle_sync.stage1_q;
-+    stage2 = dut.u_ahb_slave.u_snap_toggle_sync.stage2_q;
-+    if (dut.u_fault_router.snap_toggle_q !== stage1) return 0;
-+    if (stage1 !== stage2) return 1;
-+    if (stage2 !== dut.u_ahb_slave.snap_prev_q) return 2;
-+    return -1;
-+  endfunction
++      loaded = '{-1, -1};
++      for (int id = first_read; id < first_read + 24; id++)
++        for (int k = 0; k < 2; k++)
++          if (loaded[k] < 0 && (k == 0 || loaded[0] >= 0) && !result_error[id % 1024] &&
++              result_data[id % 1024] === shapes[picks[k]].stat)
++            loaded[k] = result_cycle[id % 1024] - 1;
++      for (int k = 0; k < 2; k++) begin
++        lag = int'(loaded[k] - result_cycle[write_ids[k] % 1024]);
++        if (loaded[k] < 0 || result_error[write_ids[k] % 1024]) begin
++          fail($sformatf("bench: the snapshot of QSEL %0d never loaded within 24 reads", targets[picks[k]]));
++          continue;
++        end
++        if (lag < lag_lowest[k]) lag_lowest[k] = lag;
++        if (lag > lag_highest[k]) lag_highest[k] = lag;
++      end
++    end
++  endtask
 +
 +  // Queue 9's snapshot is in place, then QSEL 7 (variant 0) or QSEL 20 and 7
-+  // (1, 2), and core_rst_n falls offset ns after the router takes the first
-+  // (1) or the last snapshot. Variants 3 to 5 add hresetn: with the fall,
-+  // two cycles into the core reset, or just before the fall. A QSTAT read or
-+  // a QSEL write (kind 1 or 2) goes in the first cycle after each reset.
++  // (1, 2), and core_rst_n falls offset ns after the edge that ends the first
++  // (1) or the last write. Variants 3 to 5 add hresetn: with the fall, two
++  // cycles into the core reset, or just before the fall. A QSTAT read or a
++  // QSEL write (kind 1 or 2) follows each reset.
 +  task automatic window_case(int variant, realtime offset, int kind);
 +    snapshot_t shapes[3];
 +    int queues[$];
++    int write_ids[$];
++    int polled[$];
++    int id;
++    int target;
 +    int hreset_id;
 +    int after_id;
 +    int after_kind;
-+    int target;
-+    int returned;
-+    int position;
-+    int quarter;
++    int judged_id;
 +    int loaded;
-+    longint toggles;
++    int shape;
++    int quarter;
++    longint target_edge;
++    longint fall_cycle;
++    longint load_edge;
 +    realtime fall_time;
 +    string written;
 +    bit [31:0] value;
 +    bit [31:0] qstat;
 +    bit [31:0] qdrop;
 +    bit error;
++    bit reported;
 +    string label;
 +
 +    check_queue(20);
@@ -114,27 +149,36 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +        shapes[2].stat[18:16] != 3'b111 || shapes[2].drop == 0)
 +      fail($sformatf("bench: queue 7 has a zero field or the router is not idle (%s)", snapshot_text(shapes[2])));
 +
-+    // Place the fall
++    // Writes and QSTAT reads until a few cycles after the core reset
 +    written = "7";
 +    if (variant == 1 || variant == 2) begin
 +      queues.push_back(20);
 +      written = "20, 7";
 +    end
 +    queues.push_back(7);
-+    target = (variant == 1) ? 1 : queues.size();
-+    toggles = toggle_changes;
++    target = (variant == 1) ? 0 : queues.size() - 1;
 +    hreset_id = -1;
-+    foreach (queues[k]) post_write(ADDRESS_QSEL, 32'(queues[k]));
-+    for (int cycles = 0; toggle_changes - toggles < target; cycles++) begin
-+      if (cycles == 400) begin
-+        fail($sformatf("the router took %0d of %0d snapshots", toggle_changes - toggles, target));
-+        break;
-+      end
-+      @(posedge core_clk);
-+      #(0.001);
++    @(posedge hclk);
++    #(hclk_period * 0.1);
++    foreach (queues[k]) begin
++      ahb_post(ADDRESS_QSEL, 1, 32'(queues[k]), id);
++      write_ids.push_back(id);
 +    end
-+    if (toggle_changes - toggles < target) return;
-+    #(toggle_time + offset - $realtime);
++    if (variant < 3)
++      for (int k = 0; k < int'((offset + core_reset_length()) / hclk_period) + 4; k++) begin
++        polled.push_back(ahb_next_id);
++        post_read(ADDRESS_QSTAT);
++      end
++    while (ahb_completed <= write_ids[target]) begin
++      @(posedge hclk);
++      #(hclk_period * 0.1);
++    end
++    target_edge = result_cycle[write_ids[target] % 1024];
++    if (result_error[write_ids[target] % 1024])
++      fail($sformatf("bench: QSEL %0d got ERROR before the core reset", queues[target]));
++
++    // Place the fall
++    #(offset - hclk_period * 0.1);
 +    if (variant == 5) begin
 +      hreset_request = HRESET_CYCLES;
 +      hreset_id = ahb_next_id;
@@ -142,13 +186,11 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +      wait (hresetn === 1'b0);
 +      #(hclk_period * 0.5);
 +    end
-+    position = snapshot_position();
-+    returned = int'(toggle_changes - toggles) - ((position >= 0) ? 1 : 0);
-+    quarter = int'($floor(($realtime - hclk_rise_time) * 4.0 / hclk_period)) % 4;
-+    label = $sformatf("core reset %0.3f ns after the router took snapshot %0d of QSEL %s%s",
-+                      $realtime - toggle_time, toggle_changes - toggles, written,
-+                      (variant >= 3) ? $sformatf(" with hresetn (%0d)", variant - 3) : "");
++    quarter = int'($floor(offset * 4.0 / hclk_period)) % 4;
++    label = $sformatf("core reset %0.3f ns after the edge %0d that ends QSEL %0d of QSEL %s%s", offset, target_edge,
++                      queues[target], written, (variant >= 3) ? $sformatf(" with hresetn (%0d)", variant - 3) : "");
 +    fall_time = $realtime;
++    fall_cycle = hclk_cycle;
 +    core_reset_fall();
 +    if (variant == 3 || variant == 4) begin
 +      if (variant == 4) hclk_cycles(2);
@@ -159,7 +201,13 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +    #(fall_time + core_reset_length() - $realtime);
 +    core_reset_rise();
 +
-+    // First cycle after the core reset
++    // Registers once the core reset is over, then one more transfer
++    judged_id = ahb_next_id;
++    if (variant < 3) begin
++      post_read(ADDRESS_STATUS);
++      post_read(ADDRESS_QSTAT);
++      post_read(ADDRESS_QDROP);
++    end
 +    after_id = ahb_next_id;
 +    after_kind = (variant >= 3) ? 3 - kind : kind;
 +    first_transfer(after_kind, 9);
@@ -176,78 +224,81 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +    window_cases++;
 +    status_cases++;
 +
-+    // A QSEL write accepted after a reset sends a snapshot of its own
-+    if ((hreset_id >= 0 && kind == 2 && !result_error[hreset_id % 1024]) ||
-+        (after_kind == 2 && !result_error[after_id % 1024])) begin
-+      window_unjudged++;
-+      return;
-+    end
-+
 +    if (variant >= 3) begin
++      window_both++;
++      if ((hreset_id >= 0 && kind == 2 && !result_error[hreset_id % 1024]) ||
++          (after_kind == 2 && !result_error[after_id % 1024])) begin
++        window_unjudged++;
++        return;
++      end
 +      if (value[2] !== 1'b0 || qstat !== 0 || qdrop !== 0)
 +        fail($sformatf("%s: STATUS[2] %b, QSTAT/QDROP %h/%0d, expected all clear", label, value[2], qstat, qdrop));
-+      if (position >= 0) window_both++;
 +      return;
 +    end
 +
-+    // How many of the writes' snapshots were taken, from the values read
-+    loaded = -1;
-+    if (qstat === shapes[0].stat && qdrop === shapes[0].drop) loaded = 0;
-+    foreach (queues[k])
-+      if (qstat === shapes[(queues[k] == 20) ? 1 : 2].stat && qdrop === shapes[(queues[k] == 20) ? 1 : 2].drop)
-+        loaded = k + 1;
-+    if (loaded < returned || loaded > returned + ((position >= 0) ? 1 : 0) || value[2] !== (loaded == queues.size()))
-+      fail($sformatf("%s (%s): STATUS[2] %b, QSTAT/QDROP %h/%0d, expected %s%s", label,
-+                     (position < 0) ? "none on its way back" : $sformatf("position %0d", position), value[2], qstat,
-+                     qdrop, snapshot_text(shapes[(returned == 0) ? 0 : (queues[returned - 1] == 20) ? 1 : 2]),
-+                     (position < 0) ? "" : $sformatf(" or %s", snapshot_text(shapes[(queues[returned] == 20) ? 1 : 2]))));
-+    if (after_kind == 1 && result_data[after_id % 1024] !== qstat)
-+      fail($sformatf("%s: QSTAT read %h in the first cycle after the reset and %h later", label,
-+                     result_data[after_id % 1024], qstat));
-+    if (position < 0) return;
++    // Load edges, from the QSTAT reads. Each read shows the state after the
++    // edge that ends its address phase.
++    loaded = 0;
++    load_edge = -1;
++    reported = 0;
++    foreach (polled[k]) begin
++      id = polled[k];
++      if (result_error[id % 1024]) continue;
++      shape = -1;
++      for (int j = queues.size() - 1; j >= loaded; j--)
++        if (result_data[id % 1024] === shapes[(queues[j] == 20) ? 1 : 2].stat) shape = j + 1;
++      if (shape < 0 && result_data[id % 1024] === shapes[(loaded == 0) ? 0 : (queues[loaded - 1] == 20) ? 1 : 2].stat)
++        shape = loaded;
++      if (shape < 0) begin
++        if (!reported)
++          fail($sformatf("%s: QSTAT read %h after edge %0d, not a snapshot of the writes in turn", label,
++                         result_data[id % 1024], result_cycle[id % 1024] - 1));
++        reported = 1;
++        continue;
++      end
++      if (shape > target && loaded <= target) load_edge = result_cycle[id % 1024] - 1;
++      loaded = shape;
++    end
 +
-+    // The simulator has no metastability, so the first hclk edge after the
-+    // fall always sees it and STATUS[1] falls at the second. The change then
-+    // reaches the slave before that only from stage 1 or 2.
-+    if (loaded > returned && position == 0)
-+      fail($sformatf("%s (position 0): the snapshot was taken, expected dropped", label));
-+    if (loaded == returned && position != 0)
-+      fail($sformatf("%s (position %0d): the snapshot was dropped, expected taken", label, position));
-+    if (queues.size() == 2) window_pairs++;
-+    if (loaded > returned) window_taken[position]++;
-+    else window_dropped[position]++;
-+    window_quarters[position][quarter] = 1;
++    // Sort the outcome of the timed snapshot
++    if (load_edge >= 0 && load_edge <= fall_cycle) begin
++      window_before++;
++    end else if (load_edge > fall_cycle) begin
++      window_taken++;
++      window_quarters[0][quarter] = 1;
++      if (queues.size() == 2) window_pairs++;
++    end else begin
++      window_dropped++;
++      window_quarters[1][quarter] = 1;
++      if (queues.size() == 2) window_pairs++;
++    end
++
++    // The registers hold the last snapshot loaded, taken or not, exactly.
++    // They are read before the transfer after the reset, since a QSEL write
++    // there sends a snapshot of its own.
++    value = result_data[judged_id % 1024];
++    qstat = result_data[(judged_id + 1) % 1024];
++    qdrop = result_data[(judged_id + 2) % 1024];
++    shape = (loaded == 0) ? 0 : (queues[loaded - 1] == 20) ? 1 : 2;
++    if (qstat !== shapes[shape].stat || qdrop !== shapes[shape].drop || value[2] !== (loaded == queues.size()))
++      fail($sformatf("%s (%s): STATUS[2] %b, QSTAT/QDROP %h/%0d, expected STATUS[2] %b and %s", label,
++                     (load_edge < 0) ? "dropped" : $sformatf("loaded at edge %0d, fall after edge %0d", load_edge,
++                     fall_cycle), value[2], qstat, qdrop, loaded == queues.size(), snapshot_text(shapes[shape])));
++    if (after_kind == 1 && result_data[after_id % 1024] !== qstat)
++      fail($sformatf("%s: QSTAT read %h in the first free cycle after the reset and %h later", label,
++                     result_data[after_id % 1024], qstat));
 +  endtask
 +
-+  // Snapshots reaching the slave, sampled half a cycle before the hclk edge
-+  // that takes them. Only the tests below use them, to place the writes and
-+  // to tell which edge loaded what.
-+  typedef struct {
-+    longint cycle;
-+    bit [34:0] data;
-+  } arrival_t;
-+
-+  arrival_t arrivals[$];
-+  bit watch_arrivals = 0;
 +  int coincide_hits[2] = '{default: 0};
 +  int coincide_steps[2] = '{default: 0};
 +  int coincide_taken = 0;
 +  int coincide_predicted = 0;
++  int coincide_seen = 0;
 +  int stale_wait_worst = 0;
 +  bit queues_lost = 0;
 +  // The four tokens in the FIFO drain within one snapshot round trip (about
 +  // four hclk cycles) each, so no write should wait longer than this
 +  localparam int STALE_WAIT_CYCLES = 16;
-+
-+  always @(negedge hclk) begin
-+    arrival_t arrival;
-+    if (watch_arrivals && dut.u_ahb_slave.fifo_core_ready === 1'b1 &&
-+        dut.u_ahb_slave.snap_seen !== dut.u_ahb_slave.snap_prev_q) begin
-+      arrival.cycle = hclk_cycle + 1;
-+      arrival.data = dut.u_ahb_slave.snap_data;
-+      arrivals.push_back(arrival);
-+    end
-+  end
 +
 +  // Queues 7, 9 and 10 with no zero field in QSTAT or QDROP, apart in tail and drops
 +  task automatic shape_full_queues();
@@ -276,9 +327,9 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +
 +  // QSEL 7, then QSEL 10 with its data phase ending step cycles after the
 +  // edge at which queue 7's snapshot is expected back. With core_reset set,
-+  // core_rst_n falls one hclk cycle after that return, for its minimum
-+  // length. Every read is judged against the state after the edge before
-+  // its response, since the slave returns the registers' next values.
++  // core_rst_n falls one hclk cycle after that edge, for its minimum length.
++  // Every read shows the state after the edge that ends its address phase,
++  // since the slave returns the registers' next values.
 +  task automatic coincide_case(int step, bit core_reset);
 +    snapshot_t shapes[3];
 +    bit [31:0] addresses[$];
@@ -286,62 +337,77 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +    longint probe_written;
 +    longint written;
 +    longint lag;
-+    longint first_return;
-+    longint second_return;
++    longint predicted;
++    longint before_edge;
++    longint after_edge;
 +    longint edge_number;
 +    int probe_id;
 +    int first_id;
 +    int second_id;
 +    int id;
 +    int shape;
++    int seen;
 +    int last_shape;
 +    bit second_accepted;
-+    bit valid_expected;
 +    bit valid_read;
 +    bit reported;
 +    bit rule_reported;
 +    bit [31:0] value;
-+    bit [31:0] wanted;
++    bit [31:0] qstat;
++    bit [31:0] qdrop;
++    bit error;
 +    string label;
 +    string outcome;
 +
 +    label = $sformatf("QSEL 7, QSEL 10 ending %0d cycles after queue 7's return", step);
 +    if (core_reset) label = {label, ", core reset"};
 +
-+    // The return time of the QSEL 9 write repeats every 8 hclk cycles (29
-+    // core cycles at the specified periods), so it predicts queue 7's.
-+    arrivals.delete();
-+    watch_arrivals = 1;
++    // Time a QSEL 9 write by its STATUS[2]. The lag repeats every 8 hclk
++    // cycles (29 core cycles at the specified periods), so it predicts queue 7's.
++    wait_tables();
 +    probe_id = ahb_next_id;
-+    check_queue(9);
-+    if (arrivals.size() != 1) begin
-+      fail($sformatf("bench: %0d snapshots came back for one QSEL write", arrivals.size()));
-+      watch_arrivals = 0;
++    post_write(ADDRESS_QSEL, 32'd9);
++    for (int k = 0; k < 20; k++) post_read(ADDRESS_STATUS);
++    ahb_drain();
++    probe_written = result_cycle[probe_id % 1024];
++    lag = -1;
++    for (id = probe_id + 20; id > probe_id; id--)
++      if (!result_error[id % 1024] && result_data[id % 1024][2] === 1'b1)
++        lag = result_cycle[id % 1024] - 1 - probe_written;
++    if (lag < 0 || result_error[probe_id % 1024]) begin
++      fail($sformatf("bench: queue 9's snapshot did not come back within 20 STATUS reads"));
 +      return;
 +    end
-+    probe_written = result_cycle[probe_id % 1024];
-+    lag = arrivals[0].cycle - probe_written;
++    wait_tables();
++    read_register(ADDRESS_QSTAT, qstat, error);
++    read_register(ADDRESS_QDROP, qdrop, error);
++    router.check_snapshot(9, qstat, qdrop);
 +    shapes[0] = queue_snapshot(9);
 +    shapes[1] = queue_snapshot(7);
 +    shapes[2] = queue_snapshot(10);
 +
-+    arrivals.delete();
++    // QSTAT reads fill the bus between the two writes
 +    written = probe_written + 8 * ((hclk_cycle + 3 - probe_written) / 8 + 1);
++    predicted = written + lag;
 +    until_hclk_cycle(written - 2);
 +    first_id = ahb_next_id;
 +    post_write(ADDRESS_QSEL, 32'd7);
-+    until_hclk_cycle(written + lag + step - 2);
++    for (int k = 0; k < lag + step - 1; k++) begin
++      addresses.push_back(ADDRESS_QSTAT);
++      ids.push_back(ahb_next_id);
++      post_read(ADDRESS_QSTAT);
++    end
++    until_hclk_cycle(predicted + step - 2);
 +    post_write(ADDRESS_QSEL, 32'd10);
 +    second_id = ahb_next_id - 1;
 +    for (int k = 0; k < 30; k++) begin
 +      addresses.push_back((k % 3 == 0) ? ADDRESS_STATUS : (k % 3 == 1) ? ADDRESS_QSTAT : ADDRESS_QDROP);
 +      ids.push_back(ahb_next_id);
-+      post_read(addresses[k]);
++      post_read(addresses[addresses.size() - 1]);
 +    end
 +
 +    if (core_reset) begin
-+      for (int limit = 0; arrivals.size() == 0 && limit < 40; limit++) hclk_cycles(1);
-+      if (arrivals.size() != 0) until_hclk_cycle(arrivals[0].cycle + 1);
++      until_hclk_cycle(predicted + 1);
 +      core_reset_fall();
 +      #(core_reset_length());
 +      core_reset_rise();
@@ -350,32 +416,22 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +    if (core_reset) wait_core_ready();
 +    wait_tables();
 +    for (int k = 0; k < 3; k++) begin
-+      addresses.push_back(addresses[k]);
++      addresses.push_back((k == 0) ? ADDRESS_STATUS : (k == 1) ? ADDRESS_QSTAT : ADDRESS_QDROP);
 +      ids.push_back(ahb_next_id);
-+      post_read(addresses[k]);
++      post_read(addresses[addresses.size() - 1]);
 +    end
 +    ahb_drain();
-+    watch_arrivals = 0;
 +
-+    if (arrivals.size() == 0) begin
-+      fail($sformatf("%s: queue 7's snapshot never came back", label));
-+      return;
-+    end
-+    first_return = arrivals[0].cycle;
 +    second_accepted = !result_error[second_id % 1024];
 +    outcome = second_accepted ? "OKAY" : "ERROR";
-+    second_return = (arrivals.size() > 1) ? arrivals[1].cycle : -1;
-+    if (arrivals.size() > 2 || (arrivals.size() > 1 && !second_accepted))
-+      fail($sformatf("%s: %0d snapshots came back for %0d accepted writes", label, arrivals.size(),
-+                     1 + second_accepted));
 +    coincide_steps[core_reset]++;
-+    if (result_cycle[first_id % 1024] == written && first_return == written + lag) coincide_predicted++;
-+    if (second_accepted && result_cycle[second_id % 1024] == first_return) coincide_hits[core_reset]++;
-+    if (second_return >= 0) coincide_taken++;
 +
-+    // Every read follows queue 10's write, so STATUS[2] is set only by a
-+    // return after it, or by queue 7's when queue 10's write got ERROR
++    // Snapshots load in the order written, and once STATUS[2] reads 1 QSTAT
++    // and QDROP hold the last accepted write's snapshot
 +    last_shape = second_accepted ? 2 : 1;
++    before_edge = written;
++    after_edge = -1;
++    seen = 0;
 +    valid_read = 0;
 +    reported = 0;
 +    rule_reported = 0;
@@ -383,29 +439,51 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +      id = ids[k];
 +      value = result_data[id % 1024];
 +      edge_number = result_cycle[id % 1024] - 1;
-+      shape = (second_return >= 0 && edge_number >= second_return) ? 2 : (edge_number >= first_return) ? 1 : 0;
-+      valid_expected = second_accepted ? shape == 2 : shape == 1;
-+      wanted = (addresses[k] == ADDRESS_QSTAT) ? shapes[shape].stat : shapes[shape].drop;
 +      if (result_error[id % 1024]) continue;
-+      if (!reported && addresses[k] == ADDRESS_STATUS && value[2] !== valid_expected) begin
-+        fail($sformatf("%s: STATUS[2] read %b after edge %0d, expected %b (queue 7 back at %0d, QSEL 10 %s at %0d, queue 10 back at %0d)",
-+                       label, value[2], edge_number, valid_expected, first_return, outcome,
-+                       result_cycle[second_id % 1024], second_return));
-+        reported = 1;
-+      end else if (!reported && addresses[k] != ADDRESS_STATUS && value !== wanted) begin
-+        fail($sformatf("%s: %s read %h after edge %0d, expected queue %0d's %h (queue 7 back at %0d, QSEL 10 written at %0d, queue 10 back at %0d)",
-+                       label, (addresses[k] == ADDRESS_QSTAT) ? "QSTAT" : "QDROP", value, edge_number,
-+                       (shape == 0) ? 9 : (shape == 1) ? 7 : 10, wanted, first_return, result_cycle[second_id % 1024],
-+                       second_return));
-+        reported = 1;
++      if (addresses[k] == ADDRESS_STATUS) begin
++        if (!reported && value[2] !== 1'b1 && seen == last_shape) begin
++          fail($sformatf("%s: STATUS[2] read %b after edge %0d, with the snapshot of QSEL %0d already in place", label,
++                         value[2], edge_number, (last_shape == 2) ? 10 : 7));
++          reported = 1;
++        end
++        valid_read = value[2] === 1'b1;
++        continue;
 +      end
-+      if (addresses[k] == ADDRESS_STATUS) valid_read = value[2] === 1'b1;
-+      wanted = (addresses[k] == ADDRESS_QSTAT) ? shapes[last_shape].stat : shapes[last_shape].drop;
-+      if (!rule_reported && valid_read && addresses[k] != ADDRESS_STATUS && value !== wanted) begin
-+        fail($sformatf("%s: STATUS[2] read 1, then %s read %h, not the snapshot of QSEL %0d (%h)", label,
-+                       (addresses[k] == ADDRESS_QSTAT) ? "QSTAT" : "QDROP", value, (last_shape == 2) ? 10 : 7, wanted));
++      shape = -1;
++      for (int s = last_shape; s >= seen; s--)
++        if (value === ((addresses[k] == ADDRESS_QSTAT) ? shapes[s].stat : shapes[s].drop)) shape = s;
++      if (shape < 0) begin
++        if (!reported)
++          fail($sformatf("%s: %s read %h after edge %0d, expected queue %0d's or a later snapshot (QSEL 7 written at %0d, QSEL 10 %s at %0d)",
++                         label, (addresses[k] == ADDRESS_QSTAT) ? "QSTAT" : "QDROP", value, edge_number,
++                         (seen == 0) ? 9 : (seen == 1) ? 7 : 10, result_cycle[first_id % 1024], outcome,
++                         result_cycle[second_id % 1024]));
++        reported = 1;
++        continue;
++      end
++      if (shape == 0) before_edge = edge_number;
++      else if (after_edge < 0) after_edge = edge_number;
++      seen = shape;
++      if (!rule_reported && valid_read && shape != last_shape) begin
++        fail($sformatf("%s: STATUS[2] read 1, then %s read %h after edge %0d, not the snapshot of QSEL %0d", label,
++                       (addresses[k] == ADDRESS_QSTAT) ? "QSTAT" : "QDROP", value, edge_number,
++                       (last_shape == 2) ? 10 : 7));
 +        rule_reported = 1;
 +      end
++    end
++    if (valid_read !== (seen == last_shape))
++      fail($sformatf("%s: STATUS[2] read %b at the end, with queue %0d's snapshot in QSTAT and QDROP", label,
++                     valid_read, (seen == 0) ? 9 : (seen == 1) ? 7 : 10));
++
++    // Queue 7's return lies after the last read of queue 9's values and at
++    // or before the first read of a later snapshot. Next to QSEL 10's data
++    // phase that bracket is two edges wide, so a hit relies on the prediction.
++    if (seen == 2) coincide_taken++;
++    if (after_edge >= 0 && before_edge < predicted && predicted <= after_edge &&
++        result_cycle[first_id % 1024] == written) begin
++      coincide_predicted++;
++      if (after_edge == before_edge + 1) coincide_seen++;
++      if (second_accepted && result_cycle[second_id % 1024] == predicted) coincide_hits[core_reset]++;
 +    end
 +    status_cases++;
 +  endtask
@@ -440,8 +518,6 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +    words = pack_queue_words(image_queue[10]);
 +    wait_tables();
 +
-+    arrivals.delete();
-+    watch_arrivals = 1;
 +    queues.push_back(7);
 +    qsel_writes(queues, 0, written);
 +    hreset_request = HRESET_CYCLES;
@@ -517,21 +593,21 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +    if (value[2] !== 1'b1 || qstat !== shapes[2].stat || qdrop !== shapes[2].drop || qsel !== 10)
 +      fail($sformatf("%s: STATUS %h, QSTAT/QDROP %h/%0d and QSEL %0d at the end, expected STATUS[2] 1, %s and 10", label,
 +                     value, qstat, qdrop, qsel, snapshot_text(shapes[2])));
-+    watch_arrivals = 0;
-+
-+    if (arrivals.size() != 3 || arrivals[0].cycle <= written + HRESET_CYCLES ||
-+        arrivals[0].data !== {shapes[0].drop[15:0], shapes[0].stat[18:0]} ||
-+        arrivals[1].data !== {shapes[1].drop[15:0], shapes[1].stat[18:0]} ||
-+        arrivals[2].data !== {shapes[2].drop[15:0], shapes[2].stat[18:0]})
-+      fail($sformatf("%s: %0d snapshots came back, the first at cycle %0d after the write at %0d, expected queues 7, 9 and 10 after the reset",
-+                     label, arrivals.size(), (arrivals.size() != 0) ? arrivals[0].cycle : -1, written));
 +    status_cases++;
 +  endtask
 +
    task automatic test_hstatus();
      int queues[$];
      int writes[$];
-@@ -2847,6 +3328,22 @@
+     int delays[$];
+     int later[$];
+     int pair_delays[6] = '{-1, 0, 1, 3, 6, 10};
++    realtime window_start;
++    int window_steps;
+     fault_queues.push_back(7);
+     fault_queues.push_back(9);
+     power_up();
+@@ -2847,6 +3398,22 @@
      write_contexts(12, 100);
      set_control(1, 1);
      wait_tables();
@@ -546,22 +622,29 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 +      if (step < 0) stale_ack_case();
 +      else coincide_case(step % 9 - 4, step >= 9);
 +    end
-+    $display("stale snapshot case: worst wait %0d cycles; QSEL write ending at the return edge in %0d of %0d steps alone and %0d of %0d with a core reset, returns as predicted %0d, second snapshots taken %0d",
++    $display("stale snapshot case: worst wait %0d cycles; QSEL write ending at the return edge in %0d of %0d steps alone and %0d of %0d with a core reset, returns as predicted %0d (%0d seen to the edge), second snapshots taken %0d",
 +             stale_wait_worst, coincide_hits[0], coincide_steps[0], coincide_hits[1], coincide_steps[1],
-+             coincide_predicted, coincide_taken);
++             coincide_predicted, coincide_seen, coincide_taken);
 +    if (coincide_hits[0] == 0 || coincide_hits[1] == 0)
 +      fail("QSEL sweep: no write ended at the edge of the earlier snapshot's return");
      shape_queues();
  
      // hresetn alone: one write before it, the reset starting at each cycle of
-@@ -2885,10 +3382,30 @@
+@@ -2885,10 +3452,36 @@
        shape_queues();
      end
  
-+    // Core reset at each point of a snapshot's return, in steps of 0.31 ns
-+    for (int step = 0; step < 80; step++) begin
++    // Core reset at each point of a snapshot's return, in steps of 0.31 ns.
++    // The window starts one hclk cycle after the write, or four cycles before
++    // the earliest return if that is later, and ends one cycle after the
++    // latest return of either write. Every variant uses it.
++    measure_return_lags();
++    window_start = hclk_period * ((lag_lowest[0] > 5) ? lag_lowest[0] - 4 : 1);
++    window_steps = int'($ceil((hclk_period * ((lag_highest[1] > lag_highest[0]) ? lag_highest[1] + 1 :
++                                             lag_highest[0] + 1) - window_start) / 0.31)) + 1;
++    for (int step = 0; step < 2 * window_steps; step++) begin
 +      window_case((step % 4 == 3) ? 3 + (step / 4) % 3 : (step % 4 == 1) ? 1 + (step / 4) % 2 : 0,
-+                  0.013 + (step % 25) * 0.31, 1 + (step / 2) % 2);
++                  window_start + 0.013 + (step / 2) * 0.31, 1 + (step / 2) % 2);
 +      reload_after_core_reset();
 +      shape_queues();
 +    end
@@ -572,18 +655,17 @@ diff -ruN a/tb/vq_bench.sv b/tb/vq_bench.sv
 -             core_reset_snapshots[1], core_reset_snapshots[2], core_reset_snapshots[0]);
 +    $display("snapshots in flight at a core reset: %0d taken, %0d dropped", core_reset_snapshots[1],
 +             core_reset_snapshots[0]);
-+    $display("core reset sweep: %0d cases (%0d not judged behind an accepted QSEL write), %0d with hresetn during a return, snapshots on their way back %0d taken and %0d dropped (%0d behind two QSEL writes)",
-+             window_cases, window_unjudged, window_both, window_taken[0] + window_taken[1] + window_taken[2],
-+             window_dropped[0] + window_dropped[1] + window_dropped[2], window_pairs);
-+    for (int position = 0; position < 3; position++)
-+      $display("  %s: %0d taken, %0d dropped, hclk phase quarters %b", (position == 0) ? "toggle at the router" :
-+               $sformatf("synchroniser stage %0d", position), window_taken[position], window_dropped[position],
-+               window_quarters[position]);
-+    if (window_taken[0] + window_taken[1] + window_taken[2] == 0)
-+      fail("core reset sweep: no snapshot on its way back was taken");
-+    for (int position = 0; position < 3; position++)
-+      if (window_taken[position] + window_dropped[position] == 0 || $countones(window_quarters[position]) < 2)
-+        fail($sformatf("core reset sweep: position %0d reached at fewer than two hclk phases", position));
++    $display("snapshot return: %0d to %0d hclk cycles after a lone QSEL write, %0d to %0d after the second of two",
++             lag_lowest[0], lag_highest[0], lag_lowest[1], lag_highest[1]);
++    $display("core reset sweep: %0d cases from %0.3f to %0.3f ns after the write (%0d not judged behind an accepted QSEL write), %0d with hresetn, timed snapshot loaded before the fall %0d, taken on its way back %0d, dropped %0d (%0d behind two QSEL writes)",
++             window_cases, window_start + 0.013, window_start + 0.013 + (window_steps - 1) * 0.31, window_unjudged,
++             window_both, window_before, window_taken, window_dropped, window_pairs);
++    $display("  hclk phase quarters of the fall: taken %b, dropped %b", window_quarters[0], window_quarters[1]);
++    if (window_taken == 0) fail("core reset sweep: no snapshot was taken on its way back");
++    if (window_dropped == 0) fail("core reset sweep: no snapshot was dropped");
++    if (window_before == 0) fail("core reset sweep: no fall came after the snapshot had loaded");
++    if ($countones(window_quarters[0]) < 2 || $countones(window_quarters[1]) < 2)
++      fail("core reset sweep: snapshots taken or dropped at fewer than two hclk phases");
    endtask
  
    //--------------------------------------------------------------------------
