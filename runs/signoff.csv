@@ -15,6 +15,22 @@ vieques_iommu,setup_slack_ns,0.006855
 vieques_iommu,synth_cells,57854
 vieques_iommu,timed_endpoints,88512
 vieques_iommu,wire_length_um,772380
+vieques_iommu-keep_snapshot,bench_hit_latency_cycles,6
+vieques_iommu-keep_snapshot,bench_lookups_per_lane_kcycle,999.3
+vieques_iommu-keep_snapshot,bench_miss_latency_cycles,17
+vieques_iommu-keep_snapshot,cell_area_um2,12539.3
+vieques_iommu-keep_snapshot,core_area_um2,62932.1
+vieques_iommu-keep_snapshot,die_area_um2,65254.4
+vieques_iommu-keep_snapshot,excepted_endpoints,1444
+vieques_iommu-keep_snapshot,exceptions,14
+vieques_iommu-keep_snapshot,hold_slack_ns,0.002391
+vieques_iommu-keep_snapshot,max_delays_ns,0.6896
+vieques_iommu-keep_snapshot,period_ns,0.6896
+vieques_iommu-keep_snapshot,power_mw,268.733
+vieques_iommu-keep_snapshot,setup_slack_ns,0.006763
+vieques_iommu-keep_snapshot,synth_cells,57710
+vieques_iommu-keep_snapshot,timed_endpoints,88524
+vieques_iommu-keep_snapshot,wire_length_um,781315
 vieques_iommu-stale_status,bench_hit_latency_cycles,6
 vieques_iommu-stale_status,bench_lookups_per_lane_kcycle,999.3
 vieques_iommu-stale_status,bench_miss_latency_cycles,17
