@@ -9,15 +9,16 @@ its west edge. The chip owns every layer from V7 upwards, over the block as
 elsewhere, and joins the block's supplies from M8. The ports and registers
 are specified in *Vieques-IOMMU interface*, and the design in
 *Vieques-IOMMU specification*. Figures that change from run to run are
-collected under `Figures of runs r9 and r8`_.
+collected under `Figures of runs r10, r9 and r8`_.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final layout into
-``build/handoff``, and ``make signoff`` runs it. From release 1.2 the final
-layout is that of the functional ECO ``stale_status`` on release 1.1's
-routed database. The copies that the chip
+``build/handoff``, and ``make signoff`` runs it. From release 1.3 the final
+layout is that of the metal-only ECO ``keep_snapshot`` on release 1.2's
+routed database, which is that of the functional ECO ``stale_status`` on
+release 1.1's. The copies that the chip
 reads are committed under ``views/``.
 
 .. list-table::
@@ -106,7 +107,7 @@ The chip's registers on the far side of each interface must be clocked at
 the block's mean port-register arrival, so the chip's clock tree has to reach
 the block's clock ports earlier than those registers by the block's insertion
 delay. In other words the clock ports are sinks with the insertion delay given
-under `Figures of runs r9 and r8`_, and any skew between the chip's registers and
+under `Figures of runs r10, r9 and r8`_, and any skew between the chip's registers and
 that mean comes out of the budgets above. Within the block, the port
 registers of each interface stay within 30 ps of their mean.
 
@@ -150,7 +151,7 @@ The block's static IR drop was measured with ideal supplies on its own M7
 pins. The 3% limit on each rail holds for the path from the chip's bumps to
 the block's cells, so the chip's own drop from its bumps to those pins adds to
 the block's figure and must stay within what is left, as given under
-`Figures of runs r9 and r8`_.
+`Figures of runs r10, r9 and r8`_.
 
 Placement and keep-out
 ----------------------
@@ -202,10 +203,15 @@ reads what the lanes use. Since release 1.2 a status snapshot of a ``QSEL``
 write from before the reset is still taken but dropped: it no longer sets
 ``STATUS[2]`` or loads ``QSTAT`` and ``QDROP``, and ``STATUS[0]`` stays 1
 until it has come back. After an ``hclk`` reset software waits for busy to
-read 0 and writes ``QSEL`` again. A snapshot that is on its way back when a
-core reset starts can still load zeros and set ``STATUS[2]``, so after a
-core reset software also writes ``QSEL`` again before it reads ``QSTAT``.
-Both resets must be applied after power-up. A core reset alone leaves the block disabled with a
+read 0 and writes ``QSEL`` again. Since release 1.3 the router keeps its
+snapshot register through a core reset. A snapshot that is on its way back
+when a core reset starts is either taken with the values that its token
+read, or dropped with the tokens, and release 1.2's zeros are gone. So
+after a core reset, ``STATUS[2]`` at 1 means that ``QSTAT`` and ``QDROP``
+hold the last ``QSEL`` write's snapshot, and software writes ``QSEL`` again
+only when ``STATUS[2]`` reads 0 once busy has fallen. Both resets must be
+applied after power-up, with ``core_rst_n`` low for at least 4 ``hclk``
+cycles before ``hresetn`` rises, which holding both from power-up meets. A core reset alone leaves the block disabled with a
 tree depth of 1, clears the range cache, the flop tree levels and the queues'
 configured flags, and drops tokens not yet written. Software then repeats the
 whole bring-up below.
@@ -420,11 +426,11 @@ it), and the macro share of power and IR drop, which uses the specified
 macro powers of 2.0 mW for each ``fakeram_256x64``, 1.4 mW for each
 ``fakeram7_128x64`` and 1.1 mW for each ``fakeram7_256x32``.
 
-Figures of runs r9 and r8
--------------------------
+Figures of runs r10, r9 and r8
+------------------------------
 
-The figures come from run r9 on the layout of release 1.2, and from the
-release run r8 of release 1.1, at SS (0.63 V, 100 C), TT and FF, with
+The figures come from run r10 on the layout of release 1.3, from run r9 on
+the layout of release 1.2, and from the release run r8 of release 1.1, at SS (0.63 V, 100 C), TT and FF, with
 extracted parasitics and 5% OCV. The mean clock arrivals and the spreads are
 those of sign-off's clock check. Release 1.1 changed nothing at the
 boundary. Release 1.2 keeps the pins, the abstract, the pin order and the
@@ -444,11 +450,21 @@ ECO's 0.1 ps changes of coupling on the clock nets moved that choice from
 reads the same shift, ``rsp_data[6]`` keeping 179 ps of its budget against
 194 ps in release 1.1.
 
+Release 1.3 keeps the pins, the abstract, the pin order, the budgets and
+every register's behaviour but that of a status snapshot on its way back
+at a core reset (see `Resets`_). Its ECO moves pins of existing cells and
+reroutes four nets, so the views' delay and constraint arcs moved by at
+most 0.5 ps and one output transition (``rsp_data[36]``) by 1.1 ps, from
+coupling alone. The port register nearest the mean clock arrival changed
+again, to ``u_fault_router.g_queue[41].tail_q[7]`` at FF, which moved the
+worst hold end of the block by 0.15 ps.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
+     - r10 (release 1.3)
      - r9 (release 1.2)
      - r8 (release 1.1)
      - r5 (release 1.0)
@@ -456,19 +472,23 @@ reads the same shift, ``rsp_data[6]`` keeping 179 ps of its budget against
      -
      - 375, 280, 227 ps
      - 375, 280, 227 ps
+     - 375, 280, 227 ps
      - 352, 258, 205 ps
    * - mean clock arrival at the ``hclk`` port registers, SS, TT, FF
      -
+     - 188, 140, 113 ps
      - 188, 140, 113 ps
      - 188, 140, 113 ps
      - 191, 144, 118 ps
    * - spread of the port registers about their mean, ``core_clk`` (SS)
      - 30 ps
      - 12.4 ps
+     - 12.4 ps
      - 12.3 ps
      - 12.1 ps
    * - spread of the port registers about their mean, ``hclk`` (SS)
      - 30 ps
+     - 7.8 ps
      - 7.8 ps
      - 7.3 ps
      - 5.6 ps
@@ -477,8 +497,10 @@ reads the same shift, ``rsp_data[6]`` keeping 179 ps of its budget against
      - 1.96% (13.7 mV)
      - 1.96% (13.7 mV)
      - 1.96% (13.7 mV)
+     - 1.96% (13.7 mV)
    * - static IR drop of the block on its own M7 pins, ``VSS`` (TT)
      - 3%, shared with the chip
+     - 1.88% (13.2 mV)
      - 1.88% (13.2 mV)
      - 1.88% (13.2 mV)
      - 1.88% (13.2 mV)
@@ -488,18 +510,22 @@ reads the same shift, ``rsp_data[6]`` keeping 179 ps of its budget against
      - 1.04% and 1.12%
      - 1.04% and 1.12%
      - 1.04% and 1.12%
+     - 1.04% and 1.12%
    * - power on the sustained workload, TT
      -
+     - 268.7 mW
      - 268.7 mW
      - 268.7 mW
      - 268.9 mW
    * - setup slack, ``func`` at SS
      - at least 0
      - +6.8 ps
+     - +6.8 ps
      - +6.9 ps
      - +6.7 ps
    * - hold slack, worst corner (FF)
      - at least 0
+     - +2.4 ps
      - +2.5 ps
      - +2.3 ps
      - +5.9 ps

@@ -121,3 +121,18 @@ has a record beside this table.
      - 0
      - 12,539
      - ``r9_stale_status.rst``
+   * - r10
+     - 361.26 x 180.63
+     - release 1.3: metal-only ECO ``keep_snapshot`` on r9's routed database
+       (7 pins moved, 4 nets rerouted with every other net held, no cell
+       changed), whole sign-off of all three layouts with the release bars,
+       beside the locked limits, of ``4975558``: SIGNOFF PASS on all three
+       (the third run again by itself after the out-of-memory killer stopped
+       it)
+     - +6.8
+     - 0
+     - +2.4
+     - 0 (release 1.1's global route)
+     - 0
+     - 12,539
+     - ``r10_keep_snapshot.rst``
