@@ -251,7 +251,7 @@ configurations side by side with five jobs each::
 The third run, of ``vieques_iommu-keep_snapshot``, was killed by the
 kernel's out-of-memory killer two minutes in, while a CI run shared the
 machine (47 GB). It was run again by itself in the same clone, on the same
-build, with the same command (``signoff run
+build, with the same configuration and bars (``signoff run
 signoff/vieques_iommu_keep_snapshot.toml --release``, ten jobs,
 40 minutes)::
 
