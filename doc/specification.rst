@@ -951,3 +951,160 @@ orientation, the routing layers, the absence of shapes above M7 and the scan
 chains are measured by the project's own scripts. So are a scan shift
 simulation through every chain and a four-state simulation in which no control
 output is unknown after reset.
+
+One-lane derivative
+-------------------
+
+``vieques_iommu_lanes1`` is the block built with ``LANES = 1`` and handed off
+as a hard macro of its own. It has the ports, function, clocks, modes and
+targets of ``vieques_iommu`` (release 1.3, with both metal-layer changes of
+that release in its RTL) and is signed off, laid out and handed off as a
+separate level. The two-lane block and its layouts are not changed by it.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+Every port exists as in the two-lane block. What differs is how the two
+request slots reach the single lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - two lanes
+     - one lane
+   * - lanes
+     - slot 0 to lane 0, slot 1 to lane 1
+     - both slots share lane 0 in round-robin order
+   * - ``req_ready``
+     - both bits high outside reset and token cycles
+     - at most one bit high in a cycle
+   * - ``INFO[3:0]``
+     - 2
+     - 1
+   * - SRAM macros
+     - 43
+     - 23 (one lane's 20 and the fault router's 3)
+   * - fault records into the router
+     - from two lane queues, round-robin
+     - from one lane queue
+   * - range cache comparator pairs
+     - 16 for each lane
+     - 16
+
+The grant is a register, ``grant_q``, that names the slot offered the lane in
+the next cycle. A slot whose request was not taken gets the next grant, so a
+slot that holds ``req_valid`` high is taken at least every second cycle and
+two busy slots alternate exactly. The grant stays with a slot while the other
+slot is idle, so a lone slot waits one cycle when it starts after the other
+and is then taken every cycle. ``req_ready`` is
+registered from the grant, and the lane's input word is selected from the
+granted slot's ``req_data``, so the request path gains one 2:1 mux ahead of
+the input register and no cycle. Table tokens still take exactly one cycle,
+in which both bits are low. Responses carry their slot in the completion
+queue and return on ``rsp_valid[slot]``, in acceptance order for each slot.
+
+Latency is counted from the acceptance edge E0 as in *Vieques-IOMMU
+interface*, section "Response channel", so the wait for a grant is not part of
+it. A hit answers at E6 and a miss at E17, and every response is set by E17
+under any load, against the limits of 6 and 24 cycles. The lane takes one
+request a cycle whenever either slot offers one, so the sustained workload
+with both slots busy gives one lookup a cycle less the token cycles, the same
+figure as one lane of the two-lane block against the limit of 990 lookups
+per 1,000 cycles.
+
+Size
+~~~~
+
+The first synthesis of the derivative (the release 1.3 RTL at ``LANES = 1``,
+slow corner, registers kept by name) gave the figures below, next to those of
+the two-lane block from the same RTL and script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - one lane
+     - two lanes
+   * - cells, with macros and the 239 RTL clock gates
+     - 39,408
+     - 57,753
+   * - registers
+     - 13,334
+     - 20,406
+   * - standard-cell area (um2)
+     - 6,182
+     - 9,148
+   * - macro area (um2)
+     - 13,403
+     - 25,722
+
+The lane holds 7,038 registers, 3,067 of them in the flip-flop tree levels
+and 1,559 in the completion queue. The fault router (3,240), the range cache
+(2,089), the token FIFO (605), the AHB-Lite slave (253) and the write engine
+(157) are the same as in the two-lane block, except that the range cache
+compares for one lane only. The two-lane block placed 70,702 standard-cell
+instances after the tree and repair (run r8) from 57,753 synthesized cells, a
+ratio of 1.224. The same ratio gives about 48,200 placed instances for the
+derivative, against the planned 49,000, so nothing needs to be added or cut.
+The placed count is read from the derivative's own database after the clock
+tree and repair, without taps, fill and decap cells, and recorded against this
+estimate.
+
+Outline
+~~~~~~~
+
+The outline is set, as for the two-lane block, to 62% utilization of the core
+by cells, taps and macros, 2:1 with the long edge south and a core 2.16 um
+inside each die edge. The two-lane block's routed cell area was 1.371 times
+its synthesized cell area (12,540 against 9,148 um2), which puts the
+derivative's at about 8,480 um2. With the 13,403 um2 of macros that is
+21,880 um2, and a core of 35,290 um2 at 62%. The nearest 2:1 outline on the
+site and row grid is a die of 272.16 by 136.08 um, a core of 267.84 by
+131.76 um (488 rows of 4,960 sites). The outline is measured again on the
+first placed database and set from that area, as *Vieques-IOMMU floorplan*,
+section "One-lane derivative", describes.
+
+Floorplan, power and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core 131.76 um high cannot hold the two-lane block's spine of search
+macros, which stacks about 148 um under the core top. The derivative
+therefore puts its macros in three tiers. The top tier holds the level-9 and
+level-10 banks and four descriptor banks, the middle tier level 8 and the
+other descriptor banks, and the lowest tier levels 5 to 7 and the context
+banks at the south edge. The search starts at the south in the middle of the
+die, climbs one spine through levels 5 to 9 and turns outward into the
+level-10 banks, whose address pins face north. Every step stays within the
+distances of the two-lane block. The south edge keeps the interface's pin
+order at 0.192 um, packed over 108 um under the west half so that the
+request registers sit at the south end of the context channel and the fault
+pins under the fault router. The grid, the clock tree and the scan chains
+follow the two-lane block's rules. The positions, step distances and grid
+figures are in *Vieques-IOMMU floorplan*, section "One-lane derivative".
+
+The derivative draws about 165 mW at TT on the sustained workload, estimated
+from the two-lane block's 268 mW: the macros' specified 40.6 mW (15 banks of
+256x64 at 2.0 mW, six of 128x64 at 1.4 mW, two of 256x32 at 1.1 mW) and the
+two-lane block's 191 mW of logic scaled by the register count (13,334 against
+20,406). Over a die of 37,040 um2 that is 4.5 mW per 1,000 um2, 9% more than
+the two-lane block's 4.1, so the same grid gives an estimated static drop of
+about 2.1% to 2.2% against the 3% limit. Sign-off measures it at the
+workload's own activity.
+
+The derivative has 16 scan chains, as the ports require. ``hclk`` keeps one
+chain of about 840 flops, and the other 15 chains share the roughly 12,500
+``core_clk`` flops, about 833 each.
+
+Hold at the request inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request inputs have a minimum input delay of 0 ps from the mean clock
+arrival at the port registers, so their hold slack is the delay from the pin
+to the register less the register's hold time, the 8 ps uncertainty and the
+register's clock arrival beyond that mean. The two-lane block ends at
++2.4 ps there, set by the repair. The derivative plans for +10 ps at FF by
+placement: each request register stands north of its pin behind the port
+buffer, with about 15 um of wire, and all request registers hang on leaves of
+one branch of the tree at the south end of the context channel, so that their
+clock arrivals stay within a few picoseconds of their mean.
