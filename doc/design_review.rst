@@ -484,3 +484,133 @@ did what K2, K3 and K4 ask, and the text now says so.
      - wording
      - Both are in the specification's table.
      - none
+
+The one-lane derivative
+-----------------------
+
+The plan of ``vieques_iommu_lanes1`` (*Vieques-IOMMU specification* and
+*Vieques-IOMMU floorplan*, sections "One-lane derivative") was reviewed before
+any layout from the requirements, the specification, the interface and the
+floorplan document alone, by a review that had no part in the plan, with the
+kit's technology and macro abstracts for physical figures. It worked the
+south and west pins against edge length and layer pitch, the macro tiers
+against the core height, the channels, every SRAM step from the macros' pin
+positions against the one-cycle budget, the grid and static drop with the
+specified macro powers, the clock tree's reach, the scan chains by clock,
+the round-robin order of both slots in cycle-by-cycle cases, the latency
+bounds and the outline arithmetic. Ten findings followed, all settled in the
+plan's text and positions before any layout. Nothing was simulated or laid
+out for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The floorplan gave each slot a request register ahead of the grant
+       mux and the lane's input register, which adds a cycle: a hit would
+       answer at E7 against the limit of 6. Built as the specification
+       says, slot 0's pins lie 57 to 82 um west of the context channel,
+       because the interface's order puts 57.3 um of response and fault
+       pins between the two request groups, so the hold plan's 15 um from
+       pin to register held for slot 1 only.
+     - serious
+     - The floorplan now describes the RTL's structure (no register per
+       slot, the grant mux straight into the one input register), places
+       that register between the two groups and budgets slot 0's 45 to
+       85 um within the request inputs' 364.6 ps. The hold plan rests on
+       each slot's own wire.
+     - ``+test=latency`` at ``LANES = 1`` (hit latency 6); setup and hold
+       at the input register by slot on the first placed database
+   * - L2
+     - Every macro bottom edge of the plan was a multiple of the M4 pitch.
+       The abstracts put signal pins at 0.060 + 0.288k um from the origin,
+       so the 11 macros flipped in y had their pins at 0.036 um modulo
+       0.048, half a track off the grid that the other 12 used (level 9
+       bank 0's ``addr_in[0]`` at 95.748 um).
+     - moderate
+     - Every flipped macro stands 0.024 um above a multiple of the pitch
+       and every other on a multiple, as in the two-lane block.
+     - the derivative's floorplan check (macro pins on M4 tracks) and no
+       pin-access failure at macro pins in its first detailed route
+   * - L3
+     - Level 7 faces no partner and no channel: open rows run 113 um from
+       its pin edge to the core edge, so it failed the derivative's own
+       orientation rule.
+     - moderate
+     - The rule accepts open rows in front of a pin edge, and the floorplan
+       says that level 7 faces the free slot above level 6.
+     - the derivative's floorplan check on its first placed database
+   * - L4
+     - "The lane takes one request a cycle whenever either slot offers
+       one" is false. With ``req_ready`` registered and one bit high at
+       most, the lane idles a cycle whenever traffic moves from one lone
+       slot to the other, so single requests that alternate slots are
+       taken every second cycle.
+     - moderate
+     - The interface and the specification state the idle cycle. The
+       sustained workload keeps both slots busy and is not affected.
+     - ``+test=workload`` and ``+test=order`` at ``LANES = 1``; a case
+       with lone requests on alternating slots that checks each
+       acceptance cycle is still to be added to the derivative's bench
+   * - L5
+     - The next grant after a token cycle, and the first grant after a
+       core reset, were not defined. With both slots busy and a token in
+       the cycle granted to slot 1, slot 1 waits from one acceptance to the
+       next four cycles, so "taken at least every second cycle" failed.
+     - moderate
+     - The interface and the specification give the rule the RTL follows:
+       a token cycle moves the grant like any other and takes the turn of
+       the slot granted in it, and ``grant_q`` is cleared by the core reset,
+       so slot 0 is granted first.
+     - ``+test=race`` and ``+test=order`` at ``LANES = 1`` (tokens with
+       both slots busy); exact acceptance cycles around a token are not
+       yet checked by the bench
+   * - L6
+     - "Without contention" was defined per slot, but the derivative's
+       completion queue answers both slots in acceptance order, so a slot 0
+       hit accepted one cycle after a slot 1 miss answers after 16 cycles
+       while no older request of its own slot is in flight.
+     - moderate
+     - With ``LANES = 1`` contention is counted over the lane's single
+       stream, whatever the slot, in the interface and the specification.
+       The bench already counts both slots' requests in flight at
+       ``LANES = 1``.
+     - ``+test=latency`` at ``LANES = 1``
+   * - L7
+     - 150 west pins from 4.14 um at 0.432 um end at 68.508 um, not at the
+       middle of the die (68.04 um).
+     - minor
+     - The west pins start at 3.672 um.
+     - the pin rule of the derivative's floorplan check
+   * - L8
+     - The step from level 8 to level 9 bank 1 measured 22.3 um, against
+       12 um in the two-lane block, whose closest setup path is that step,
+       so "every step is at most as long" was false.
+     - minor
+     - Level 9 bank 1 stands 12.4 um lower, level with level 8's read
+       data across the channel: the step is now 10 um and level 9 to
+       level 10 51 to 61 um, both shorter than in the two-lane block and
+       within the budget's 60 and 95 um.
+     - ``scripts/macro_steps.py`` on the derivative's placed database
+   * - L9
+     - The ``hclk`` chain (about 840 flops) is longer than each
+       ``core_clk`` chain (833), although the specification says that it
+       is the shortest and sets no limit on the shift.
+     - minor
+     - The derivative's section says that its ``hclk`` chain sets the
+       shift length, about 840 cycles a pattern.
+     - the chain lengths of the derivative's floorplan check and its scan
+       shift simulation
+   * - L10
+     - The register breakdown summed to 13,382, not the 13,334 of the
+       table, because it counted registers that synthesis removes.
+     - minor
+     - The breakdown is taken from the registers that synthesis keeps and
+       adds up to 13,334.
+     - none

@@ -172,9 +172,14 @@ same cycle.
 
 With ``LANES = 2`` slot 0 is served by lane 0 and slot 1 by lane 1, and
 otherwise both bits of ``req_ready`` are high. With ``LANES = 1`` at most one
-bit of ``req_ready`` is high in a cycle. A slot whose request was not accepted
-gets the next grant, so both slots share the lane evenly and a lone slot may
-lose at most every second cycle.
+bit of ``req_ready`` is high in a cycle. The next cycle is granted to the
+slot that is not granted now if that slot has ``req_valid`` high, and
+otherwise to the same slot again. A token cycle counts as a grant like any
+other, so it takes the turn of the slot granted in it. After a core reset
+slot 0 is granted first. With both slots busy they alternate, and each token
+cycle delays one slot's turn by two cycles. A lone slot is taken every cycle,
+and the lane idles one cycle whenever traffic moves from one lone slot to
+the other.
 
 Response channel
 ----------------
@@ -208,7 +213,10 @@ answers at E6 and any other at E17. A request is decided by the range cache when
 entry covers its key, whatever its outcome, so a request denied because the
 block is disabled answers at E6 if the cache covers it and at E17 otherwise. Under any load every response is set by
 E17. With ``LANES = 1`` the same holds for the lane's single stream, with both
-slots' requests in it.
+slots' requests in it: a request is without contention when no older request
+of either slot is in flight, because the lane answers both slots in the order
+of acceptance. A slot 0 hit accepted one cycle after a slot 1 miss is
+answered after the miss.
 
 Lookup outcome
 --------------

@@ -992,12 +992,16 @@ request slots reach the single lane.
      - 16 for each lane
      - 16
 
-The grant is a register, ``grant_q``, that names the slot offered the lane in
-the next cycle. A slot whose request was not taken gets the next grant, so a
-slot that holds ``req_valid`` high is taken at least every second cycle and
-two busy slots alternate exactly. The grant stays with a slot while the other
-slot is idle, so a lone slot waits one cycle when it starts after the other
-and is then taken every cycle. ``req_ready`` is
+The grant is a register, ``grant_q``, cleared by the core reset, that names
+the slot offered the lane. The next cycle goes to the other slot if it has
+``req_valid`` high, and otherwise to the same slot again, so two busy slots
+alternate exactly and a lone slot is taken every cycle. A token cycle moves
+the grant like any other cycle, so it takes the turn of the slot granted in
+it, and that slot waits four cycles between two acceptances instead of two.
+Because ``req_ready`` is registered and at most one bit of it may be high,
+the lane idles one cycle whenever traffic moves from one lone slot to the
+other: single requests that alternate between the slots are taken every
+second cycle. ``req_ready`` is
 registered from the grant, and the lane's input word is selected from the
 granted slot's ``req_data``, so the request path gains one 2:1 mux ahead of
 the input register and no cycle. Table tokens still take exactly one cycle,
@@ -1006,12 +1010,14 @@ queue and return on ``rsp_valid[slot]``, in acceptance order for each slot.
 
 Latency is counted from the acceptance edge E0 as in *Vieques-IOMMU
 interface*, section "Response channel", so the wait for a grant is not part of
-it. A hit answers at E6 and a miss at E17, and every response is set by E17
-under any load, against the limits of 6 and 24 cycles. The lane takes one
-request a cycle whenever either slot offers one, so the sustained workload
-with both slots busy gives one lookup a cycle less the token cycles, the same
-figure as one lane of the two-lane block against the limit of 990 lookups
-per 1,000 cycles.
+it. Contention is counted over the lane's single stream, because the
+completion queue answers both slots in acceptance order: a hit behind an
+older miss of the other slot waits for it. Without contention a hit answers
+at E6 and a miss at E17, and every response is set by E17 under any load,
+against the limits of 6 and 24 cycles. The sustained workload keeps both
+slots busy, so the lane takes one request a cycle less the token cycles,
+the same figure as one lane of the two-lane block against the limit of 990
+lookups per 1,000 cycles.
 
 Size
 ~~~~
@@ -1039,11 +1045,13 @@ the two-lane block from the same RTL and script.
      - 13,403
      - 25,722
 
-The lane holds 7,038 registers, 3,067 of them in the flip-flop tree levels
-and 1,559 in the completion queue. The fault router (3,240), the range cache
-(2,089), the token FIFO (605), the AHB-Lite slave (253) and the write engine
-(157) are the same as in the two-lane block, except that the range cache
-compares for one lane only. The two-lane block placed 70,702 standard-cell
+Of the 13,334 registers that synthesis keeps, the lane holds 6,979, 3,040 of
+them in the flip-flop tree levels and 1,559 in the completion queue. The
+fault router (3,239), the range cache (2,089), the token FIFO (605), the
+AHB-Lite slave (253), the write engine (157), the reset synchronisers (9),
+and the grant and ``req_ready`` registers (3) make up the rest. These units
+are the same as in the two-lane block, except that the range cache compares
+for one lane only. The two-lane block placed 70,702 standard-cell
 instances after the tree and repair (run r8) from 57,753 synthesized cells, a
 ratio of 1.224. The same ratio gives about 48,200 placed instances for the
 derivative, against the planned 49,000, so nothing needs to be added or cut.
@@ -1077,9 +1085,9 @@ banks at the south edge. The search starts at the south in the middle of the
 die, climbs one spine through levels 5 to 9 and turns outward into the
 level-10 banks, whose address pins face north. Every step stays within the
 distances of the two-lane block. The south edge keeps the interface's pin
-order at 0.192 um, packed over 108 um under the west half so that the
-request registers sit at the south end of the context channel and the fault
-pins under the fault router. The grid, the clock tree and the scan chains
+order at 0.192 um, packed over 107 um under the west half, with the fault
+pins under the fault router and slot 1's request pins under the context
+channel. The grid, the clock tree and the scan chains
 follow the two-lane block's rules. The positions, step distances and grid
 figures are in *Vieques-IOMMU floorplan*, section "One-lane derivative".
 
@@ -1094,7 +1102,9 @@ workload's own activity.
 
 The derivative has 16 scan chains, as the ports require. ``hclk`` keeps one
 chain of about 840 flops, and the other 15 chains share the roughly 12,500
-``core_clk`` flops, about 833 each.
+``core_clk`` flops, about 833 each. Unlike in the two-lane block, the
+``hclk`` chain is then the longest, so a shift takes about 840 cycles a
+pattern.
 
 Hold at the request inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1104,7 +1114,10 @@ arrival at the port registers, so their hold slack is the delay from the pin
 to the register less the register's hold time, the 8 ps uncertainty and the
 register's clock arrival beyond that mean. The two-lane block ends at
 +2.4 ps there, set by the repair. The derivative plans for +10 ps at FF by
-placement: each request register stands north of its pin behind the port
-buffer, with about 15 um of wire, and all request registers hang on leaves of
-one branch of the tree at the south end of the context channel, so that their
-clock arrivals stay within a few picoseconds of their mean.
+placement. The lane's one input register takes both slots' bits through the
+grant mux, and it stands between the two request groups near the context
+channel, so every request bit runs at least the mux and about 15 um of wire
+(slot 1's nearest bits) after its port buffer, and slot 0's bits 45 um or
+more. The input register's flops hang on leaves of one branch of the tree,
+so that their clock arrivals stay within a few picoseconds of their mean.
+The first placed database is timed for each slot apart.

@@ -19,6 +19,14 @@ CORE = (2.16, 2.16, 2.16 + 267.84, 2.16 + 131.76)
 SIZES = {"fakeram_256x64": (16.72, 42.0), "fakeram7_128x64": (16.72, 21.6), "fakeram7_256x32": (8.36, 42.0)}
 
 
+def on_track(y, flipped):
+    """Lowest origin at or below y that puts the M4 pins on track (pitch 0.048,
+    offset 0.012): a flipped macro's origin 0.024 above a multiple of the
+    pitch, an unflipped one's on a multiple."""
+    offset = 0.024 if flipped else 0.0
+    return round((int((y - offset) / 0.048 + 1e-9)) * 0.048 + offset, 3)
+
+
 def plan():
     left, bottom, right, top = CORE
     x0 = right - 6 * PITCH
@@ -44,7 +52,11 @@ def plan():
     for s, (w, e) in {1: ("descriptor_bank4", "descriptor_bank5"), 2: ("level10_bank0", "level10_bank1"),
                       4: ("level10_bank2", "level10_bank3"), 5: ("descriptor_bank6", "descriptor_bank7")}.items():
         rows += [(lane(w), big, west(s), tier_a, "FN"), (lane(e), big, east(s), tier_a, "N")]
-    rows += [(lane("level9_bank0"), big, west(3), tier_a, "S"), (lane("level9_bank1"), big, east(3), tier_a, "FS")]
+    # Level 9 bank 1 stands lower, so that the middle of its address pins is
+    # level with the middle of level 8's read data across the channel
+    level8 = on_track(tier_b, True)
+    level9_bank1 = on_track(level8 + (42.0 - 9.12) - (42.0 - 39.17), True)
+    rows += [(lane("level9_bank0"), big, west(3), tier_a, "S"), (lane("level9_bank1"), big, east(3), level9_bank1, "FS")]
     # Tier B
     for s, (w, e) in {2: ("descriptor_bank0", "descriptor_bank1"), 4: ("descriptor_bank2", "descriptor_bank3")}.items():
         rows += [(lane(w), big, west(s), tier_b, "FN"), (lane(e), big, east(s), tier_b, "N")]
@@ -59,7 +71,7 @@ def plan():
     rows += [("u_fault_router.u_fault_buffer_low.u_macro", mid, west(1), router_lower, "S"),
              ("u_fault_router.u_fault_buffer_high.u_macro", mid, east(1), router_lower, "FS"),
              ("u_fault_router.u_queue_pointers.u_macro", mid, west(1), router_upper, "S")]
-    return rows
+    return [(n, m, x, on_track(y, o in ("S", "FS")), o) for n, m, x, y, o in rows]
 
 
 def main():
