@@ -13,7 +13,7 @@ HANDOFF = $(BUILD)/handoff
 include tools/flow.mk
 
 .PHONY: technology synth floorplan place cts route eco final flow early equivalence bench signoff handoff \
-  lanes1 test-router xcheck checks picture hold-cells
+  lanes1 test-router xcheck checks picture hold-cells test-schedule
 
 # Content hashes
 # A stage runs again only when the content of its inputs changes or its
@@ -318,30 +318,51 @@ congestion-picture: final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-# Release 1.1's layout and both ECOs' layouts are signed off side by side,
-# each with its own configuration and folder. The hand-off comes from the
-# metal-only ECO's layout and is built ahead of the runs, since its rebuilt
-# check compares the committed views with it. The own checks and the view
-# checks then run on that layout, and each ECO's routed netlist is proved
-# against its patched RTL.
+# Release 1.1's layout and both ECOs' layouts are signed off, each with its
+# own configuration and folder. The hand-off comes from the metal-only ECO's
+# layout and is built ahead of the runs, since its rebuilt check compares the
+# committed views with it. The own checks and the view checks then run on
+# that layout, and each ECO's routed netlist is proved against its patched
+# RTL.
 ECO_CONFIG = signoff/vieques_iommu_$(ECO_NAME).toml
 METAL_CONFIG = signoff/vieques_iommu_$(METAL_NAME).toml
+
+# Sign-off schedule
+# Each run is NAME=CONFIGURATION:JOBS:PEAK_MB, where the peak is the resident
+# memory of the run's whole process tree, sampled every 2 s while it ran alone
+# on the built layouts with 14 jobs (run r11): 30,147 MB for release 1.1's
+# layout (19 min), 24,116 MB for stale_status (18 min) and 26,710 MB for
+# keep_snapshot (35 min). Each run peaks in its first seven minutes, while
+# the sign-off process itself holds about 10 GB and the routing, timing and
+# bench checks start together, so peaks of runs started together coincide.
+# Any two side by side would pass 40 GB, the budget that keeps 8 GB of the
+# machine's 48 GB free, so the runs go one after another with 14 jobs each.
+# (Five jobs each, three side by side, reached 48 GB.) The schedule starts
+# the next run only while the planned peaks of the runs still going plus its
+# own stay within the budget, so a further configuration is one more entry
+# here, and one with a small enough peak runs beside another. A run that
+# fails or is killed fails make signoff.
+SIGNOFF_BUDGET_MB = 40000
+SIGNOFF_RUNS = base=signoff/vieques_iommu.toml:14:30200 \
+  $(ECO_NAME)=$(ECO_CONFIG):14:24200 \
+  $(METAL_NAME)=$(METAL_CONFIG):14:26800
 
 signoff: final eco-layout metal-layout metal-synth
 	$(MAKE) --no-print-directory eco-except
 	$(MAKE) --no-print-directory handoff
 	status=0; \
-	signoff run signoff/vieques_iommu.toml -j 5 $(SIGNOFF_ARGS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) -j 5 $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
-	signoff run $(METAL_CONFIG) -j 5 $(SIGNOFF_ARGS) > $(BUILD)/signoff_metal.log 2>&1 & metal=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$metal || status=1; \
-	tail -3 $(BUILD)/signoff_base.log; tail -3 $(BUILD)/signoff_eco.log; tail -3 $(BUILD)/signoff_metal.log; \
+	python3 scripts/signoff_schedule.py --budget-mb $(SIGNOFF_BUDGET_MB) --log-dir $(BUILD) \
+	  --memory-csv $(BUILD)/signoff_memory.csv --args "$(SIGNOFF_ARGS)" $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) --no-print-directory checks LAYOUT_RESULTS=$(METAL_RESULTS) XCHECK_SOURCES=$(METAL_SRC) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory metal-equivalence || status=1; \
 	$(MAKE) --no-print-directory check-busy > $(BUILD)/check_busy.log 2>&1 || { tail -5 $(BUILD)/check_busy.log; status=1; }; \
 	exit $$status
+
+# The schedule's own test, with a stand-in for the sign-off command
+test-schedule:
+	bash tests/schedule/run.sh $(BUILD)/test_schedule
 
 # The frozen check's exceptions name exactly the cells that the ECO removed
 eco-except: eco-layout
@@ -354,7 +375,7 @@ eco-except: eco-layout
 # of sign-off on the routed design (open items would be listed in
 # signoff/pending), the own target checks and equivalence of the routed
 # netlist with the RTL. .ci/run calls the steps one by one and counts them.
-CI_FUNCTION_STEPS = test-function bench lanes1 test-router test-eco-function metal-bench
+CI_FUNCTION_STEPS = test-function bench lanes1 test-router test-eco-function metal-bench test-schedule
 CI_LAYOUT_STEPS = flow test-early test-layout test-overflow checks equivalence
 TEST_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
