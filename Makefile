@@ -188,6 +188,24 @@ metal-equivalence: metal-layout metal-synth
 run-netlist-equivalence:
 	$(prove_netlists)
 
+# One-lane derivative
+# vieques_iommu_lanes1 is the RTL with both ECOs' patches under a top of its
+# own name whose LANES defaults to 1, since sign-off's bench cannot override
+# a parameter. Its bench top is the one-lane bench top on that module, and
+# its runs are those of lanes1/design.json.
+LANES1_SRC = $(BUILD)/lanes1/src
+
+.PHONY: lanes1-sources lanes1-bench run-lanes1-sources
+
+lanes1-sources: metal-sources
+	$(call stage,lanes1-sources,metal-sources,lanes1/sources.py lanes1/design.json,$(LANES1_SRC)/tb/runs.txt)
+
+run-lanes1-sources:
+	python3 lanes1/sources.py --source $(METAL_SRC) --design lanes1/design.json --out $(LANES1_SRC)
+
+lanes1-bench: lanes1-sources
+	bash $(LANES1_SRC)/tb/run_bench.sh -j 4
+
 .PHONY: run-technology run-synth run-floorplan run-place run-cts run-route run-eco run-final
 
 run-technology:
