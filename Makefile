@@ -194,8 +194,9 @@ run-netlist-equivalence:
 # a parameter. Its bench top is the one-lane bench top on that module, and
 # its runs are those of lanes1/design.json.
 LANES1_SRC = $(BUILD)/lanes1/src
+LANES1_CONFIG = signoff/vieques_iommu_lanes1.toml
 
-.PHONY: lanes1-sources lanes1-bench run-lanes1-sources
+.PHONY: lanes1-sources lanes1-bench lanes1-function run-lanes1-sources
 
 lanes1-sources: metal-sources
 	$(call stage,lanes1-sources,metal-sources,lanes1/sources.py lanes1/design.json,$(LANES1_SRC)/tb/runs.txt)
@@ -205,6 +206,9 @@ run-lanes1-sources:
 
 lanes1-bench: lanes1-sources
 	bash $(LANES1_SRC)/tb/run_bench.sh -j 4
+
+lanes1-function: lanes1-sources
+	signoff run $(LANES1_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/lanes1_function
 
 .PHONY: run-technology run-synth run-floorplan run-place run-cts run-route run-eco run-final
 

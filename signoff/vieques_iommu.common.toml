@@ -1,5 +1,5 @@
 # Technology, macros, modes, scan and crossings of vieques_iommu, shared by
-# the release configuration and its ECOs
+# the release configuration, its ECOs and the one-lane derivative
 
 # The seven-layer technology derived from the kit
 [platform]
