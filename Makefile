@@ -374,7 +374,7 @@ signoff: final eco-layout metal-layout metal-synth
 	$(MAKE) --no-print-directory handoff
 	status=0; \
 	python3 scripts/signoff_schedule.py --budget-mb $(SIGNOFF_BUDGET_MB) --log-dir $(BUILD) \
-	  --memory-csv $(BUILD)/signoff_memory.csv --args "$(SIGNOFF_ARGS)" $(SIGNOFF_RUNS) || status=1; \
+	  --memory-csv $(BUILD)/signoff_memory.csv --args="$(SIGNOFF_ARGS)" $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) --no-print-directory checks LAYOUT_RESULTS=$(METAL_RESULTS) XCHECK_SOURCES=$(METAL_SRC) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \

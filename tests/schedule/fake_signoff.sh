@@ -6,6 +6,8 @@ config=$2
 sleep 1
 case "$(basename "$config")" in
   pass*) echo "SIGNOFF PASS $(basename "$config"): 1 passed" ;;
+  release*) [ "${5:-}" = --release ] || { echo "no --release in: $*"; exit 4; }
+    echo "SIGNOFF PASS $(basename "$config"): 1 passed" ;;
   fail*) echo "SIGNOFF FAIL $(basename "$config")"; exit 1 ;;
   killed*) kill -9 $$ ;;
   silent*) exit 0 ;;

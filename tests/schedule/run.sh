@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 work=${1:-build/test_schedule}
 rm -rf "$work"
 mkdir -p "$work"
-for name in pass_a pass_b fail killed silent; do
+for name in pass_a pass_b fail killed silent release; do
   echo "# $name" > "$work/$name.toml"
 done
 
@@ -28,6 +28,9 @@ expect() {
 
 expect pass two_pass a="$work/pass_a.toml:1:600" b="$work/pass_b.toml:1:600"
 expect pass side_by_side a="$work/pass_a.toml:1:400" b="$work/pass_b.toml:1:400"
+# The arguments reach every run, as make signoff passes them
+expect pass release_args --args=--release a="$work/release.toml:1:400"
+expect fail release_args_lost a="$work/release.toml:1:400"
 expect fail one_fails a="$work/pass_a.toml:1:400" b="$work/fail.toml:1:400"
 expect fail one_killed a="$work/pass_a.toml:1:400" b="$work/killed.toml:1:400"
 expect fail no_verdict a="$work/silent.toml:1:400"
