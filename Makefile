@@ -350,23 +350,25 @@ ECO_CONFIG = signoff/vieques_iommu_$(ECO_NAME).toml
 METAL_CONFIG = signoff/vieques_iommu_$(METAL_NAME).toml
 
 # Sign-off schedule
-# Each run is NAME=CONFIGURATION:JOBS:PEAK_MB, where the peak is the resident
-# memory of the run's whole process tree, sampled every 2 s while it ran alone
-# on the built layouts with 14 jobs (run r11): 30,147 MB for release 1.1's
-# layout (19 min), 24,116 MB for stale_status (18 min) and 26,710 MB for
-# keep_snapshot (35 min). Each run peaks in its first seven minutes, while
-# the sign-off process itself holds about 10 GB and the routing, timing and
-# bench checks start together, so peaks of runs started together coincide.
-# Any two side by side would pass 40 GB, the budget that keeps 8 GB of the
-# machine's 48 GB free, so the runs go one after another with 14 jobs each.
-# (Five jobs each, three side by side, reached 48 GB.) The schedule starts
-# the next run only while the planned peaks of the runs still going plus its
-# own stay within the budget, so a further configuration is one more entry
-# here, and one with a small enough peak runs beside another. A run that
-# fails or is killed fails make signoff.
+# Each run is NAME=CONFIGURATION:JOBS:PEAK_MB, where the peak is the largest
+# resident memory of the run's whole process tree, sampled every 2 s, in the
+# two runs of run r11 with 14 jobs: alone on the built layouts, and in the
+# release run's schedule. Release 1.1's layout peaked at 30,147 and 29,759 MB
+# (19 min), stale_status at 24,116 and 27,377 MB (16 to 18 min) and
+# keep_snapshot at 26,710 and 24,555 MB (34 to 35 min), so a run's peak
+# moves by up to 3.3 GB between runs. Each run peaks in its first seven
+# minutes, while the sign-off process itself holds 8 to 10 GB and the
+# routing, timing and bench checks start together, so peaks of runs started
+# together coincide. Any two side by side would pass 40 GB, the budget that
+# keeps 8 GB of the machine's 48 GB free, so the runs go one after another
+# with 14 jobs each. (Five jobs each, three side by side, reached 48 GB.)
+# The schedule starts the next run only while the planned peaks of the runs
+# still going plus its own stay within the budget, so a further
+# configuration is one more entry here, and one with a small enough peak
+# runs beside another. A run that fails or is killed fails make signoff.
 SIGNOFF_BUDGET_MB = 40000
 SIGNOFF_RUNS = base=signoff/vieques_iommu.toml:14:30200 \
-  $(ECO_NAME)=$(ECO_CONFIG):14:24200 \
+  $(ECO_NAME)=$(ECO_CONFIG):14:27400 \
   $(METAL_NAME)=$(METAL_CONFIG):14:26800
 
 signoff: final eco-layout metal-layout metal-synth

@@ -136,3 +136,17 @@ has a record beside this table.
      - 0
      - 12,539
      - ``r10_keep_snapshot.rst``
+   * - r11
+     - 361.26 x 180.63
+     - release 1.3 again, from a clean clone of ``2dbf758``: each sign-off
+       measured alone (peaks 24 to 30 GB), then one ``make signoff`` with
+       the release bars, the three sign-offs one after another with 14
+       jobs: SIGNOFF PASS on all three, exit 0, at least 17.7 GB free
+       throughout; the layouts are r8's, r9's and r10's
+     - +6.8
+     - 0
+     - +2.4
+     - 0 (release 1.1's global route)
+     - 0
+     - 12,539
+     - ``r11_signoff_schedule.rst``
