@@ -25,13 +25,18 @@ SLOW_LIBS = $(call corner_libs,SS)
 FAST_LIBS = $(call corner_libs,FF)
 
 # Synthesis
-SYNTH_DIR = $(BUILD)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/vieques_iommu.v
+# FLOW_DESIGN, FLOW_CONFIG, SYNTH_DIR and SYNTH_RTL name the block; the
+# one-lane derivative's stages set them on make's command line.
+FLOW_DESIGN ?= vieques_iommu
+FLOW_CONFIG ?= flow/config.mk
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_RTL ?= rtl
+SYNTH_NETLIST = $(SYNTH_DIR)/$(FLOW_DESIGN).v
 
 define synthesize
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(PLATFORM_DIR) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(PLATFORM_DIR) $(SYNTH_DIR) $(SYNTH_RTL) $(FLOW_DESIGN) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 endef
@@ -42,9 +47,11 @@ endef
 # from building again, and the netlist and constraints are placed where the
 # flow's own synthesis would have written them.
 FLOW_WORK = $(abspath $(BUILD))/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/vieques_iommu/base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_DESIGN)/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(FLOW_DESIGN)/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(FLOW_DESIGN)/base
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -82,15 +89,15 @@ endef
 # writes 5_route.odb, which a copy taken in the ECO stage would pick up again
 # and repair twice.
 define flow_eco
-	mkdir -p $(FLOW_WORK)/reports/asap7/vieques_iommu/base $(FLOW_WORK)/logs/asap7/vieques_iommu/base
+	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_RESULTS) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  FUNC_SDC_FILE=constraints/vieques_iommu_func.sdc \
-	  REPORTS_DIR=$(FLOW_WORK)/reports/asap7/vieques_iommu/base \
+	  REPORTS_DIR=$(FLOW_REPORTS) \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  $(LAYPNR) -threads $(ECO_THREADS) -exit -no_init flow/eco.tcl \
-	  > $(FLOW_WORK)/logs/asap7/vieques_iommu/base/5_4_eco.log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/logs/asap7/vieques_iommu/base/5_4_eco.log; exit 1; }
-	grep -E "^ECO:|worst slack" $(FLOW_WORK)/logs/asap7/vieques_iommu/base/5_4_eco.log
+	  > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	grep -E "^ECO:|worst slack" $(FLOW_LOGS)/5_4_eco.log
 endef
 
 define flow_final
@@ -160,7 +167,7 @@ endef
 # Any overflow left by a global_route call of the route stage fails, unless
 # signoff/pending lists it.
 define check_overflow
-	python3 tools/check_overflow.py $(FLOW_WORK)/logs/asap7/vieques_iommu/base/5_1_grt.log --pending signoff/pending
+	python3 tools/check_overflow.py $(FLOW_LOGS)/5_1_grt.log --pending signoff/pending
 endef
 
 # Functional ECO

@@ -1,9 +1,12 @@
-# Synthesis of vieques_iommu with gatesyn, at the slow corner
-# Run from the project root: gatesyn tools/synth.tcl PLATFORM_DIR OUT_DIR [RTL_DIR]
+# Synthesis of vieques_iommu and its one-lane derivative with gatesyn, at the slow corner
+# Run from the project root: gatesyn tools/synth.tcl PLATFORM_DIR OUT_DIR [RTL_DIR [TOP]]
 
-lassign $argv platform out rtl
+lassign $argv platform out rtl top
 if {$rtl eq ""} {
   set rtl rtl
+}
+if {$top eq ""} {
+  set top vieques_iommu
 }
 file mkdir $out
 set lib $platform/lib/NLDM
@@ -55,7 +58,7 @@ set_design_rules -same_polarity
 
 # Design
 set modules [lsearch -all -inline -not -exact [lsort [glob $rtl/*.sv]] $rtl/vq_pkg.sv]
-read_rtl -top vieques_iommu $rtl/vq_pkg.sv $modules
+read_rtl -top $top $rtl/vq_pkg.sv $modules
 read_sdc -read_dir /opt/signoff constraints/vieques_iommu_func.sdc
 
 # Clock gates
@@ -70,4 +73,4 @@ report_cell_usage -flat > $out/cells.txt
 report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 write_register_record $out/registers.tsv
-write_netlist $out/vieques_iommu.v
+write_netlist $out/$top.v
