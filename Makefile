@@ -39,7 +39,7 @@ endef
 
 RTL = $(sort $(wildcard rtl/*.sv))
 FUNC_SDC = constraints/vieques_iommu_func.sdc
-FLOOR_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl scan_replace.tcl macro_placement.tcl pdn.tcl)
+FLOOR_HOOKS = $(addprefix flow/,floorplan.tcl pin_order.tcl pins.tcl scan_replace.tcl macro_placement.tcl pdn.tcl)
 
 # Stages
 technology:
@@ -209,6 +209,47 @@ lanes1-bench: lanes1-sources
 
 lanes1-function: lanes1-sources
 	signoff run $(LANES1_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/lanes1_function
+
+# One-lane derivative layout
+# Its layout has its own settings, macro and pin placement; every other hook
+# is the two-lane block's. The shared stages in tools/flow.mk take the block
+# from FLOW_DESIGN and FLOW_CONFIG.
+LANES1 = vieques_iommu_lanes1
+LANES1_BUILD = $(BUILD)/lanes1
+LANES1_RESULTS = $(FLOW_WORK)/results/asap7/$(LANES1)/base
+LANES1_SYNTH_DIR = $(LANES1_BUILD)/synth
+LANES1_VARS = FLOW_DESIGN=$(LANES1) FLOW_CONFIG=lanes1/flow/config.mk SYNTH_DIR=$(LANES1_SYNTH_DIR) \
+  SYNTH_RTL=$(LANES1_SRC)/rtl
+LANES1_FLOOR_HOOKS = lanes1/flow/config.mk lanes1/flow/macro_placement.tcl lanes1/flow/pins.tcl \
+  $(addprefix flow/,floorplan.tcl pin_order.tcl scan_replace.tcl pdn.tcl)
+
+.PHONY: lanes1-synth lanes1-floorplan lanes1-place lanes1-cts lanes1-route lanes1-eco lanes1-final lanes1-flow
+
+lanes1-synth: technology lanes1-sources
+	$(call stage,lanes1-synth,lanes1-sources,tools/synth.tcl $(FUNC_SDC),$(LANES1_SYNTH_DIR)/$(LANES1).v)
+
+lanes1-floorplan: lanes1-synth
+	$(call stage,lanes1-floorplan,lanes1-synth,tools/flow.mk $(LANES1_FLOOR_HOOKS),$(LANES1_RESULTS)/2_floorplan.odb)
+
+lanes1-place: lanes1-floorplan
+	$(call stage,lanes1-place,lanes1-floorplan,flow/scan_stitch.tcl flow/post_global_place.tcl flow/port_buffers.tcl,$(LANES1_RESULTS)/3_place.def)
+
+lanes1-cts: lanes1-place
+	$(call stage,lanes1-cts,lanes1-place,flow/cts.tcl flow/post_cts.tcl flow/hold_sram.tcl,$(LANES1_RESULTS)/4_cts.odb)
+
+lanes1-route: lanes1-cts
+	$(call stage,lanes1-route,lanes1-cts,flow/pre_global_route.tcl flow/hold_sram.tcl,$(LANES1_RESULTS)/5_route.odb)
+
+lanes1-eco: lanes1-route
+	$(call stage,lanes1-eco,lanes1-route,flow/eco.tcl flow/port_buffers.tcl $(FUNC_SDC),$(LANES1_RESULTS)/5_route_base.odb)
+
+lanes1-final: lanes1-eco
+	$(call stage,lanes1-final,lanes1-eco,,$(LANES1_RESULTS)/6_final.gds)
+
+lanes1-flow: lanes1-final
+
+run-lanes1-synth run-lanes1-floorplan run-lanes1-place run-lanes1-cts run-lanes1-route run-lanes1-eco run-lanes1-final:
+	$(MAKE) --no-print-directory $(subst lanes1-,,$@) $(LANES1_VARS)
 
 .PHONY: run-technology run-synth run-floorplan run-place run-cts run-route run-eco run-final
 

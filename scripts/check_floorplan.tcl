@@ -1,4 +1,4 @@
-# Floorplan and scan targets of vieques_iommu, held against a DEF and the flow's settings
+# Floorplan and scan targets of vieques_iommu and its one-lane derivative, held against a DEF and the flow's settings
 
 set passed 0
 set failed 0
@@ -164,37 +164,90 @@ result [expr {![llength $intruders]}] keepout \
   "[llength $intruders] cells within $halo_x x $halo_y um of a macro; [lrange $intruders 0 3]"
 
 # Facing pairs
-# A west-column macro is R180 with its pins east, an east-column one MX with
-# its pins west, and each has a partner that faces it across a channel of
-# 1 to 30 um.
+# A macro's pin edge is its east edge in R180 or MY and its west edge in MX
+# or R0. Each macro faces a partner across a channel of 1 to 30 um. The
+# two-lane block uses R180 and MX alone. The one-lane derivative also turns
+# banks MY and R0 (address pins at the top), and a macro there may face open
+# rows instead: no macro within a channel's width (9.8 um) of its pin edge
+# over its height. There
+# a partner must also stand beside the macro, not only across the channel.
+set derivative [expr {[$block getName] eq "vieques_iommu_lanes1"}]
+set allowed [expr {$derivative ? {R180 MX MY R0} : {R180 MX}}]
+proc pins_east {orientation} {
+  return [expr {$orientation in {R180 MY}}]
+}
 set bad {}
 foreach macro $macros {
   set orientation [$macro getOrient]
-  if {$orientation ni {R180 MX}} {
+  if {$orientation ni $allowed} {
     lappend bad "[$macro getName] is $orientation"
     continue
   }
   set box [$macro getBBox]
+  set east [pins_east $orientation]
   set partner ""
+  set open 1
   foreach other $macros {
+    if {$other eq $macro} {
+      continue
+    }
     set other_box [$other getBBox]
-    if {$orientation eq "R180" && [$other getOrient] eq "MX"} {
+    if {$east} {
       set channel [expr {[$other_box xMin] - [$box xMax]}]
-    } elseif {$orientation eq "MX" && [$other getOrient] eq "R180"} {
-      set channel [expr {[$box xMin] - [$other_box xMax]}]
     } else {
+      set channel [expr {[$box xMin] - [$other_box xMax]}]
+    }
+    set beside [expr {[$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]}]
+    if {$beside && $channel >= 0 && $channel < 9.8 * $dbu} {
+      set open 0
+    }
+    if {[pins_east [$other getOrient]] == $east} {
+      continue
+    }
+    if {[$other getOrient] ni $allowed || ($derivative && !$beside)} {
       continue
     }
     if {$channel >= $dbu && $channel <= 30 * $dbu} {
       set partner $other
-      break
     }
   }
-  if {$partner eq ""} {
+  if {$partner eq "" && !($derivative && $open)} {
     lappend bad "[$macro getName] faces no partner"
   }
 }
-result [expr {![llength $bad]}] orientation "[llength $macros] macros in facing pairs; [lrange $bad 0 3]"
+result [expr {![llength $bad]}] orientation "[llength $macros] macros facing partners or open rows; [lrange $bad 0 3]"
+
+# Macro pins on tracks
+# In the derivative every signal pin of a macro must sit on an M4 track of
+# the DEF, since pins half a track off are hard to reach.
+if {$derivative} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set bad {}
+  set count 0
+  if {$grid eq "NULL"} {
+    lappend bad "the DEF has no M4 tracks"
+  } else {
+    set tracks {}
+    foreach y [$grid getGridY] {
+      dict set tracks $y 1
+    }
+    foreach macro $macros {
+      foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin_box [$iterm getBBox]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        incr count
+        if {![dict exists $tracks $y]} {
+          lappend bad "[$macro getName]/[[$iterm getMTerm] getName] at y [um $y]"
+        }
+      }
+    }
+  }
+  result [expr {$count > 0 && ![llength $bad]}] macro_pins \
+    "$count macro signal pins, [llength $bad] off the M4 tracks; [lrange $bad 0 3]"
+}
 
 # Pins
 # The south edge carries the request, response and fault channels in the
@@ -259,6 +312,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {![llength $misplaced]}] sides "ports on their edges; [lrange $misplaced 0 3]"
+
+# In the derivative the west pins end with core_clk at the middle of the die,
+# within one pin pitch (0.432 um).
+if {$derivative} {
+  set clock_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+  set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / $dbu}]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+  result [expr {abs($clock_y - $middle) <= 0.432}] west_end \
+    [format "core_clk at %.3f um, the middle of the die at %.3f um" $clock_y $middle]
+}
 
 set south [lsort -integer -index 1 $south]
 set names [lmap pin $south {lindex $pin 0}]
