@@ -57,14 +57,26 @@ foreach entry $::sram_clock_pins {
     continue
   }
   set name [[$pin getInst] getName]_clock
-  set copy [odb::dbInst_create $block [$best getMaster] $name]
-  set output [odb::dbNet_create $block ${name}_net]
+
+  # Where the nearest leaf stands far from the pin, as for a macro whose
+  # clock pin is at the core's top edge, a copy beside the pin hangs at the
+  # end of a long input wire and is clocked late. SRAM_CLOCK_COPY_REACH (um)
+  # then places a stronger copy beside the leaf instead, to drive the wire.
+  set reach [expr {[info exists ::env(SRAM_CLOCK_COPY_REACH)] ? $::env(SRAM_CLOCK_COPY_REACH) : ""}]
   set macro [[$pin getInst] getBBox]
-  if {$x > ([$macro xMin] + [$macro xMax]) / 2} {
+  if {$reach ne "" && $best_distance > $reach * [$block getDbUnitsPerMicron]} {
+    set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_COPY_CELL)]
+    lassign [centre $best] x y
+    set x [expr {$x + $gap}]
+  } elseif {$x > ([$macro xMin] + [$macro xMax]) / 2} {
+    set master [$best getMaster]
     set x [expr {[$macro xMax] + $gap}]
   } else {
-    set x [expr {[$macro xMin] - $gap - [[$best getMaster] getWidth]}]
+    set master [$best getMaster]
+    set x [expr {[$macro xMin] - $gap - [$master getWidth]}]
   }
+  set copy [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   [$copy findITerm A] connect [[$best findITerm A] getNet]

@@ -83,7 +83,12 @@
     "fakeram7_256x32"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "lanes1/flow/config.mk",
+    "sdc": [
+      "constraints/vieques_iommu_func.sdc"
+    ]
+  },
   "goal": {
     "figure": null,
     "claimed": null

@@ -3,3 +3,12 @@
 include = ["signoff/vieques_iommu_lanes1.limits.toml", "signoff/vieques_iommu.common.toml"]
 name = "vieques_iommu_lanes1"
 design = "lanes1/design.json"
+
+[vars]
+results = "build/flow/results/asap7/vieques_iommu_lanes1/base"
+
+# The derivative's own layout
+[files]
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"

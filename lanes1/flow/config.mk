@@ -57,3 +57,10 @@ missing_hooks = $(filter-out $(wildcard $(hooks)),$(hooks))
 ifneq ($(missing_hooks),)
 $(error missing hook scripts: $(missing_hooks))
 endif
+
+# Clock tree
+# The level-10 and descriptor banks face north, so their clock pins lie at
+# the core's top edge, 40 um or more from the nearest leaf buffer. Their
+# clock copies stand beside the leaf as BUFx12f and drive the wire.
+export SRAM_CLOCK_COPY_REACH = 30
+export SRAM_CLOCK_COPY_CELL = BUFx12f_ASAP7_75t_L

@@ -6,7 +6,11 @@
 # pins are at the bottom), and the level-10 and descriptor banks are turned
 # MY and R0, address pins at the top, so that level 9's compare reaches level
 # 10 along the top of the core and level 10's best index reaches descriptor
-# banks 0 to 3 right below it. Every pin edge faces its spine's channel.
+# banks 0 and 1 right below it. The context banks stand in spine 4's south
+# band, east of the search spine, beside the key and the flip-flop tree
+# levels, and the south band west of it stays free of macros for the pins'
+# registers and the fault router's logic. Every pin edge faces its spine's
+# channel or open rows.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,13 +51,17 @@ set first_spine [expr {$core_right - 6 * $spine_pitch}]
 set gap 0.48
 set tier_a [expr {$core_top - 42.0}]
 set tier_b [expr {$tier_a - $gap - 42.0}]
-set upper_c [expr {$tier_b - $gap - 21.6}]
-set lower_c [expr {$upper_c - $gap - 21.6}]
+
+# Levels 5 to 7 stand from the core's bottom edge up, which leaves the core's
+# 3.1 um to spare between level 7 and level 8 as a gap in spine 3's west
+# column: the only place where wires on M2 to M5 can cross the search spine.
+set lower_c [expr {$core_bottom + 0.048}]
+set upper_c [expr {$lower_c + 21.6 + $gap}]
 set router_upper [expr {$tier_a - $gap - 21.6}]
 set router_lower [expr {$router_upper - $gap - 21.6}]
 set context_y [expr {$tier_b - $gap - 42.0}]
-if {$lower_c < $core_bottom} {
-  utl::error FLW 112 "The core is too low for the search spine: level 5 would start at $lower_c um."
+if {$upper_c + 21.6 + $gap > $tier_b} {
+  utl::error FLW 112 "The core is too low for the search spine: level 7 would reach [expr {$upper_c + 21.6}] um."
 }
 
 # Level 9 bank 1 stands lower, level with level 8's read data across the
@@ -71,9 +79,9 @@ set slots [dict create \
   descriptor_bank6 [list 5 0 $tier_a MY] descriptor_bank7 [list 5 1 $tier_a R0] \
   descriptor_bank0 [list 2 0 $tier_b MY] descriptor_bank1 [list 2 1 $tier_b R0] \
   level8 [list 3 0 $tier_b R180] \
-  descriptor_bank2 [list 4 0 $tier_b MY] descriptor_bank3 [list 4 1 $tier_b R0] \
+  descriptor_bank2 [list 5 0 $tier_b MY] descriptor_bank3 [list 5 1 $tier_b R0] \
   level5 [list 3 0 $lower_c R180] level6 [list 3 1 $lower_c MX] level7 [list 3 0 $upper_c R180] \
-  context_bank0 [list 2 0 $context_y R180] context_bank1 [list 2 1 $context_y MX] \
+  context_bank0 [list 4 0 $context_y R180] context_bank1 [list 4 1 $context_y MX] \
   fault_buffer_low [list 1 0 $router_lower R180] fault_buffer_high [list 1 1 $router_lower MX] \
   queue_pointers [list 1 0 $router_upper R180]]
 

@@ -10,20 +10,20 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 
 # South edge
 # All 520 pins stand 0.192 um apart, 2 um between groups, packed west of the
-# search spine. Request slot 1 ends 2 um inside the east end of the context
-# channel, whose position follows macro_placement.tcl: the east context bank
-# stands at the outer edge of spine 2's east column.
+# search spine, whose west edge follows the spines of macro_placement.tcl.
+# Request slot 1 ends 10.36 um west of it, so that no request bit crosses
+# the spine to the input register.
 set pitch 0.192
 set group_gap 2.0
 set spine_pitch [expr {2 * 16.72 + 9.882}]
-set channel_east [expr {$core_right - 6 * $spine_pitch + 3 * $spine_pitch - 8.36}]
+set spine_west [expr {$core_right - 3 * $spine_pitch}]
 set groups {}
 foreach group $south_order {
   lappend groups [expand_order $group]
 }
 set count [llength [concat {*}$groups]]
 set span [expr {($count - [llength $groups]) * $pitch + ([llength $groups] - 1) * $group_gap}]
-set x [expr {round(($channel_east - 2.0 - $span) / 0.024) * 0.024}]
+set x [expr {round(($spine_west - 10.36 - $span) / 0.024) * 0.024}]
 set south_x {}
 foreach group $groups {
   foreach name $group {
