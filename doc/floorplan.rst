@@ -456,10 +456,11 @@ Six spine pitches (259.93 um) stand flush with the core's east edge, and
 spine 0 holds no macro, which leaves a strip of 51 um at the west edge for
 the AHB-Lite slave, the token FIFO and the write engine beside their pins.
 The tiers are counted down from the core top, with 0.48 um between stacked
-macros as in the two-lane block. Each macro is then lowered to the nearest
-origin that puts its M4 pins on the track grid (pitch 0.048 um, offset
-0.012 um): a multiple of the pitch for a macro in R0 or MY, and 0.024 um above
-one for a macro flipped in y (R180 or MX), as in the two-lane block.
+macros as in the two-lane block, except in spine 3 (below). Each macro is
+then lowered to the nearest origin that puts its M4 pins on the track grid
+(pitch 0.048 um, offset 0.012 um): a multiple of the pitch for a macro in R0
+or MY, and 0.024 um above one for a macro flipped in y (R180 or MX), as in
+the two-lane block.
 
 .. list-table::
    :header-rows: 1
@@ -469,32 +470,44 @@ one for a macro flipped in y (R180 or MX), as in the two-lane block.
      - holds
    * - A
      - 91.92
-     - level 9 in spine 3, level 10 in spines 2 and 4, descriptor banks 4 to
-       7 in spines 1 and 5
+     - level 9 bank 0 in spine 3, level 10 in spines 2 and 4, descriptor
+       banks 4 to 7 in spines 1 and 5
    * - B
      - 49.44
-     - level 8 in spine 3, descriptor banks 0 to 3 in spines 2 and 4, the
-       fault router's macros in spine 1 (47.736 and 69.816)
+     - level 8 and level 9 bank 1 in spine 3, descriptor banks 0 and 1 in
+       spine 2 and 2 and 3 in spine 5, the fault router's macros in spine 1
+       (47.736 and 69.816)
    * - C
-     - 5.256 and 27.336
-     - levels 5 and 6 (lower row) and level 7 (upper row) in spine 3, the
-       context banks in spine 2 (6.936)
+     - 2.184 and 6.936
+     - levels 5 and 6 and above them level 7 in spine 3, from the core's
+       bottom edge, and the context banks in spine 4
 
 The search climbs spine 3. Its macros are flipped R180 (west column) and MX
 (east column), so that each one's address pins are at its bottom and its
-read data at its top, as in the two-lane block. The level-10 banks and all
-descriptor banks are turned the other way up, MY in a west column and R0 in
-an east column, so their address pins are at the top and their read data at
-the bottom. Level 9 bank 1 stands 12.4 um lower than bank 0, in the east
-column, so that the middle of its address pins is level with the middle of
-level 8's read data across the channel. Level 9's compare, at the top of
-spine 3's channel, then reaches
-the four level-10 address rows along the top of the core, and the best index
-of level 10, taken at the bottom of tier A, reaches the address rows of
-descriptor banks 0 to 3 right below it. Every pin edge still faces its
-spine's channel.
+read data at its top, as in the two-lane block. Levels 5 to 7 stand from
+the core's bottom edge up, so the core's 3.1 um to spare opens a gap of
+3.55 um between levels 7 and 8. Spine 3's west column is otherwise a wall of
+macros from the bottom to the top of the core, and the gap is the one place
+where wires on M2 to M5 can cross it (run r12, trial g). Level 9 bank 1
+stands 12.4 um lower than bank 0, in the east column, so that the middle of
+its address pins is level with the middle of level 8's read data across
+the channel. The level-10 banks and all descriptor banks are turned the
+other way up, MY in a west column and R0 in an east column, so their
+address pins are at the top and their read data at the bottom. Level 9's
+compare, at the top of spine 3's channel, then reaches the four level-10
+address rows along the top of the core, and the best index of level 10,
+taken at the bottom of tier A, reaches the address rows of descriptor
+banks 0 and 1 right below it. Every pin edge faces its spine's channel or
+open rows.
 
-.. list-table:: Planned macro positions (lower-left corner, um)
+Their clock pins are at the top as well, up to 60 um from the nearest leaf
+buffer of the clock tree. The copy of a leaf that clocks such a macro
+(section "Clock tree" above) stands beside the leaf as a BUFx12f and drives
+the wire to the pin, rather than beside the pin at the end of a long input
+wire, which clocked level 10 bank 0 128 ps after the registers it feeds
+(run r12, trial c).
+
+.. list-table:: Macro positions of the routed layout (lower-left corner, um)
    :header-rows: 1
 
    * - macro
@@ -538,8 +551,8 @@ spine's channel.
      - 49.416
      - R180
    * - descriptor banks 2, 3
-     - 4, west and east
-     - 183.356, 209.958
+     - 5, west and east
+     - 226.678, 253.280
      - 49.440
      - MY, R0
    * - fault buffer halves (low, high)
@@ -555,36 +568,37 @@ spine's channel.
    * - level 7
      - 3, west
      - 140.034
-     - 27.336
+     - 24.264
      - R180
    * - levels 5, 6
      - 3, west and east
      - 140.034, 166.636
-     - 5.256
+     - 2.184
      - R180, MX
    * - context banks 0, 1
-     - 2, outer halves
-     - 96.712, 131.674
+     - 4, outer halves
+     - 183.356, 218.318
      - 6.936
      - R180, MX
 
-The positions are generated by ``lanes1/plan/plan_macros.py`` into
-``lanes1/plan/macros.csv``. Free macro slots remain in tier B (spine 5),
-above level 6 and above level 9 bank 1, and they hold logic. Level 7's pin
-edge faces the open rows above level 6.
+``lanes1/flow/macro_placement.tcl`` places them from the core outline. The
+reviewed plan (design review L1 to L10) had the context banks in spine 2
+and descriptor banks 2 and 3 in spine 4; run r12 records why they moved.
+Free macro slots remain in tier B of spine 4 and above level 6 and level 9
+bank 1, and they hold logic.
 
 Search steps
 ~~~~~~~~~~~~
 
 The table gives the distance from the middle of a level's read-data pins
 (both banks' for level 9) to the middle of the next level's address pins, by
-``scripts/macro_steps.py`` on the plan and on the two-lane block's routed
-layout of release 1.3. (The two-lane section above measures level 9's step
-from its compare in the channel, which gives 52 to 62 um.) Every step is
-within the 60 um (95 um into level 10) of wire that *Vieques-IOMMU
-specification*, section "Timing of the SRAM step", allows, and none is longer
-than the same step of the two-lane block, whose closest setup path (+6.8 ps)
-is the step from level 8 into level 9.
+``scripts/macro_steps.py`` on the derivative's routed DEF (run r12, trial g)
+and on the two-lane block's routed layout of release 1.3. (The two-lane
+section above measures level 9's step from its compare in the channel,
+which gives 52 to 62 um.) Every step is within the 60 um (95 um into level
+10) of wire that *Vieques-IOMMU specification*, section "Timing of the SRAM
+step", allows, and none is longer than the same step of the two-lane block,
+whose closest setup path (+6.8 ps) is the step from level 8 into level 9.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +613,7 @@ is the step from level 8 into level 9.
      - 17
      - 17
    * - level 7 to level 8
-     - 8
+     - 11
      - 24
    * - level 8 to level 9 (banks 0, 1)
      - 12, 10
@@ -610,37 +624,44 @@ is the step from level 8 into level 9.
 
 The step from level 10 to the descriptor banks has a cycle of its own, as in
 the two-lane block. Its longest wire runs from the bottom of tier A in spine
-2 or 4 to the address rows of descriptor banks 4 to 7 at the top of spines 1
-and 5, 60 to 90 um.
+2 or 4 to the address rows of descriptor banks 2 to 7 at the top of tier B
+in spine 5 and of tier A in spines 1 and 5, 60 to 90 um.
 
 Request path
 ~~~~~~~~~~~~
 
-The context banks stand at the outer edges of spine 2's columns, so their
-channel is 26.6 um wide (105.07 to 131.67 um), and their address pins face
-it 8 to 11 um above the core bottom. Neither slot has a register of its own.
-The grant mux takes both slots' ``req_data`` straight from the pins into the
-lane's one input register, as in *Vieques-IOMMU specification*, section
-"One-lane derivative". The interface's pin order puts the 260 response and
-fault pins (57.3 um) between the two request groups, so the two slots cannot
-both sit under the register. The register is expected between the groups,
-near the west end of the context channel, which leaves slot 1's bits 0 to
-40 um and slot 0's 45 to 85 um of wire. That fits the request inputs'
-364.6 ps inside the block, and the longer wires of slot 0 add hold margin.
-The key and the flip-flop tree levels 0 to 4 follow north and east of it, and
-level 4 drives level 5's address pins at the bottom of spine 3's channel,
-about 25 to 50 um away. The range cache takes the free rows around the
-context channel and above level 6, the fault router's logic the rows of
-spine 1 under its macros, and the completion queue the rows between the
-descriptor banks and the response pins. No region is set for any of them.
+Neither slot has a register of its own. The grant mux takes both slots'
+``req_data`` straight from the pins into the lane's one input register, as in
+*Vieques-IOMMU specification*, section "One-lane derivative". The
+interface's pin order puts the 260 response and fault pins (57.3 um) between
+the two request groups, so the two slots cannot both sit under the register.
+The register is expected between the groups in the south band, which leaves
+slot 1's bits 0 to 40 um and slot 0's 45 to 85 um of wire. That fits the
+request inputs' 364.6 ps inside the block, and the longer wires of slot 0
+add hold margin.
+
+The context banks stand at the outer edges of spine 4's columns, east of the
+search spine, so their channel is 26.6 um wide (191.72 to 218.32 um). The
+input register reaches their address pins in a cycle of its own (E0 to E1),
+and their read data, the key and the flip-flop tree levels 0 to 4 stay east
+of the search spine, where level 4 drives level 5's address pins in spine
+3's channel directly. Only the request word and the responses cross the
+search spine. In the reviewed plan the banks stood in spine 2, where context
+bank 0 sat across the path of slot 0's request bits, the fault channel and
+slot 0's responses, and global routing overflowed over it (run r12, trial
+a). The range cache, the fault router's logic and the completion queue take
+free rows where the placer puts them; no region is set for any of them.
 
 Pins
 ~~~~
 
 The south edge carries the same 520 pins in the interface's order, all
-0.192 um apart with 2 um between groups, on M3 and M5 by turns.
+0.192 um apart with 2 um between groups, on M3 and M5 by turns. They stand
+under spines 0 to 2, and request slot 1 ends 10.36 um west of the search
+spine, so that no request bit has to cross the spine to reach the input
+register.
 
-.. list-table:: South edge, west to east (planned)
+.. list-table:: South edge, west to east (pin_order.csv of run r12, trial g)
    :header-rows: 1
 
    * - group
@@ -649,24 +670,24 @@ The south edge carries the same 520 pins in the interface's order, all
      - to x (um)
    * - request slot 0
      - 130
-     - 22.92
-     - 47.69
+     - 22.80
+     - 47.58
    * - response slot 0
      - 33
-     - 49.69
-     - 55.83
+     - 49.58
+     - 55.70
    * - fault write channel
      - 194
-     - 57.83
-     - 94.89
+     - 57.71
+     - 94.76
    * - response slot 1
      - 33
-     - 96.89
-     - 103.03
+     - 96.78
+     - 102.92
    * - request slot 1
      - 130
-     - 105.03
-     - 129.80
+     - 104.91
+     - 129.66
 
 The groups take 107 um of the 267.84 um edge. On each layer a pin falls every
 0.384 um, which is 10.7 M3 tracks (pitch 0.036 um) or 8 M5 tracks (pitch
@@ -678,7 +699,7 @@ request pins at this pitch.
 
 The 150 west pins keep their order and layers (M4 and M6 by turns) from
 3.672 um to the middle of the die at 68.04 um, 0.432 um apart (nine M4
-tracks), with ``core_clk`` last.
+tracks), with ``core_clk`` last (3.66 to 68.05 um once on their tracks).
 
 Power grid
 ~~~~~~~~~~

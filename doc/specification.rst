@@ -1078,16 +1078,17 @@ Floorplan, power and clock
 
 A core 131.76 um high cannot hold the two-lane block's spine of search
 macros, which stacks about 148 um under the core top. The derivative
-therefore puts its macros in three tiers. The top tier holds the level-9 and
-level-10 banks and four descriptor banks, the middle tier level 8 and the
-other descriptor banks, and the lowest tier levels 5 to 7 and the context
-banks at the south edge. The search starts at the south in the middle of the
-die, climbs one spine through levels 5 to 9 and turns outward into the
-level-10 banks, whose address pins face north. Every step stays within the
-distances of the two-lane block. The south edge keeps the interface's pin
-order at 0.192 um, packed over 107 um under the west half, with the fault
-pins under the fault router and slot 1's request pins under the context
-channel. The grid, the clock tree and the scan chains
+therefore puts its macros in three tiers. The top tier holds level 9 bank 0,
+the level-10 banks and four descriptor banks, the middle tier level 8, level
+9 bank 1, the other descriptor banks and the fault router's macros, and the
+lowest tier levels 5 to 7 and the context banks at the south edge. The
+search starts at the south in the middle of the die, climbs one spine
+through levels 5 to 9 and turns outward into the level-10 banks, whose
+address pins face north. Every step stays within the distances of the
+two-lane block. The south edge keeps the interface's pin order at 0.192 um,
+packed over 107 um west of the search spine, with the fault pins under the
+fault router, and the context banks stand east of the search spine beside
+the flip-flop tree levels. The grid, the clock tree and the scan chains
 follow the two-lane block's rules. The positions, step distances and grid
 figures are in *Vieques-IOMMU floorplan*, section "One-lane derivative".
 

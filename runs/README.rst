@@ -150,3 +150,15 @@ has a record beside this table.
      - 0
      - 12,539
      - ``r11_signoff_schedule.rst``
+   * - r12
+     - 272.16 x 136.08
+     - one-lane derivative ``vieques_iommu_lanes1``: eight floorplan trials
+       judged at global routing, trial g routed to GDS, sign-off's slack and
+       electrical checks only (not a release)
+     - +10.4
+     - 0
+     - +1.7
+     - 3
+     - 0
+     - 8,436 (with taps; 23 macros add 13,403)
+     - ``r12_lanes1_floorplan.rst``
