@@ -167,6 +167,15 @@ stays.
 Lane green, range cache cyan, fault router magenta, table port and token
 FIFO blue, write engine red, macros hatched.
 
+The derivative's rules of ``scripts/check_floorplan.tcl`` were seen to fail
+on bad inputs: on a copy of trial g's placed DEF with level 5 raised by
+0.024 um and ``core_clk`` moved to 60 um, ``FAIL macro_pins: 3063 macro
+signal pins, 138 off the M4 tracks`` and ``FAIL west_end: core_clk at
+60.000 um, the middle of the die at 68.040 um``. On trial a's placement the
+orientation rule failed on the fault router's queue pointers, which face
+26.6 um of rows and then a bank's back; the rule for open rows was then set
+to a channel's width (9.8 um) in front of the pin edge.
+
 Sign-off's timing
 -----------------
 
