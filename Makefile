@@ -220,7 +220,7 @@ LANES1_RESULTS = $(FLOW_WORK)/results/asap7/$(LANES1)/base
 LANES1_SYNTH_DIR = $(LANES1_BUILD)/synth
 LANES1_VARS = FLOW_DESIGN=$(LANES1) FLOW_CONFIG=lanes1/flow/config.mk SYNTH_DIR=$(LANES1_SYNTH_DIR) \
   SYNTH_RTL=$(LANES1_SRC)/rtl
-LANES1_FLOOR_HOOKS = lanes1/flow/config.mk lanes1/flow/macro_placement.tcl lanes1/flow/pins.tcl \
+LANES1_FLOOR_HOOKS = lanes1/flow/config.mk lanes1/flow/macro_placement.tcl lanes1/flow/pins.tcl lanes1/flow/fastroute.tcl \
   $(addprefix flow/,floorplan.tcl pin_order.tcl scan_replace.tcl pdn.tcl)
 
 .PHONY: lanes1-synth lanes1-floorplan lanes1-place lanes1-cts lanes1-route lanes1-eco lanes1-final lanes1-flow

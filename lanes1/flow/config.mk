@@ -49,6 +49,7 @@ export HOLD_SLACK_MARGIN = 0
 export SRAM_HOLD_ALLOWANCE = 15
 
 # Routing
+export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SHARED_DIR)/pre_global_route.tcl
 
 hooks = $(POST_FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(PRE_MACRO_PLACE_TCL) $(MACRO_PLACEMENT_TCL) \
