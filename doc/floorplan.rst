@@ -488,7 +488,10 @@ read data at its top, as in the two-lane block. Levels 5 to 7 stand from
 the core's bottom edge up, so the core's 3.1 um to spare opens a gap of
 3.55 um between levels 7 and 8. Spine 3's west column is otherwise a wall of
 macros from the bottom to the top of the core, and the gap is the one place
-where wires on M2 to M5 can cross it (run r12, trial g). Level 9 bank 1
+where wires on M2 to M5 can cross it (run r12, trial g). Over the macro
+columns only M6 runs east and west, so global routing keeps 15% of M6's
+tracks in reserve instead of the platform's 25% (``lanes1/flow/fastroute.tcl``),
+which ended the last overflow at macro pin edges (trial i). Level 9 bank 1
 stands 12.4 um lower than bank 0, in the east column, so that the middle of
 its address pins is level with the middle of level 8's read data across
 the channel. The level-10 banks and all descriptor banks are turned the
@@ -592,7 +595,7 @@ Search steps
 
 The table gives the distance from the middle of a level's read-data pins
 (both banks' for level 9) to the middle of the next level's address pins, by
-``scripts/macro_steps.py`` on the derivative's routed DEF (run r12, trial g)
+``scripts/macro_steps.py`` on the derivative's routed DEF (run r12, trial i)
 and on the two-lane block's routed layout of release 1.3. (The two-lane
 section above measures level 9's step from its compare in the channel,
 which gives 52 to 62 um.) Every step is within the 60 um (95 um into level
@@ -661,7 +664,7 @@ under spines 0 to 2, and request slot 1 ends 10.36 um west of the search
 spine, so that no request bit has to cross the spine to reach the input
 register.
 
-.. list-table:: South edge, west to east (pin_order.csv of run r12, trial g)
+.. list-table:: South edge, west to east (pin_order.csv of run r12, trials g and i)
    :header-rows: 1
 
    * - group

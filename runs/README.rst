@@ -152,13 +152,13 @@ has a record beside this table.
      - ``r11_signoff_schedule.rst``
    * - r12
      - 272.16 x 136.08
-     - one-lane derivative ``vieques_iommu_lanes1``: eight floorplan trials
-       judged at global routing, trial g routed to GDS, sign-off's slack and
+     - one-lane derivative ``vieques_iommu_lanes1``: nine floorplan trials
+       judged at global routing, trial i routed to GDS, sign-off's slack and
        electrical checks only (not a release)
-     - +10.4
+     - +11.2
      - 0
-     - +1.7
-     - 3
+     - +1.8
      - 0
-     - 8,436 (with taps; 23 macros add 13,403)
+     - 0
+     - 8,437 (with taps; 23 macros add 13,403)
      - ``r12_lanes1_floorplan.rst``
