@@ -90,3 +90,10 @@ max = 24
 [[goal]]
 figure = "bench_lookups_per_lane_kcycle"
 min = 990
+
+# Outline of the derivative: 272.16 x 136.08 um (2:1, long edge south) for
+# 62% utilization of the core by cells, taps and macros.
+[[goal]]
+figure = "die_area_um2"
+min = 37030
+max = 37040
