@@ -86,6 +86,30 @@ foreach entry $::sram_clock_pins {
 }
 utl::info FLW 601 "Hung $hung SRAMs on the register tree."
 
+# Early clock gates
+# A port's hold budget counts from the reference register and gets no credit
+# for the clock path that both share, so the full tree's early and late
+# derates come on top of the uncertainty. Each clock gate named in
+# EARLY_CLOCK_GATES moves from its leaf buffer's output to that buffer's
+# input, so that its registers are clocked one buffer earlier.
+if {[info exists ::env(EARLY_CLOCK_GATES)]} {
+  foreach name $::env(EARLY_CLOCK_GATES) {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+      utl::error FLW 602 "Clock gate $name not found."
+    }
+    set pin [$gate findITerm CLK]
+    set leaf [[$pin getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} {
+      utl::error FLW 603 "Clock gate $name is not driven by a buffer of the tree."
+    }
+    set upper [[[$leaf getInst] findITerm A] getNet]
+    $pin disconnect
+    $pin connect $upper
+    utl::info FLW 604 "Clock gate $name moved from [[$leaf getNet] getName] to [$upper getName]."
+  }
+}
+
 # Constraints with the built tree
 # Port budgets count from the mean arrival at the port registers, which the
 # constraints read from the tree once ::clock_tree_built is set.

@@ -65,3 +65,8 @@ endif
 # clock copies stand beside the leaf as BUFx12f and drive the wire.
 export SRAM_CLOCK_COPY_REACH = 30
 export SRAM_CLOCK_COPY_CELL = BUFx12f_ASAP7_75t_L
+
+# The lane's input register takes both request slots from the pins. Its
+# clock gate hangs one buffer up the tree, so that its flops are clocked
+# ahead of the mean arrival and the request inputs keep hold margin at FF.
+export EARLY_CLOCK_GATES = u_lane0.u_input.u_payload_gate.u_cell
