@@ -223,7 +223,7 @@ LANES1_VARS = FLOW_DESIGN=$(LANES1) FLOW_CONFIG=lanes1/flow/config.mk SYNTH_DIR=
 LANES1_FLOOR_HOOKS = lanes1/flow/config.mk lanes1/flow/macro_placement.tcl lanes1/flow/pins.tcl lanes1/flow/fastroute.tcl \
   $(addprefix flow/,floorplan.tcl pin_order.tcl scan_replace.tcl pdn.tcl)
 
-.PHONY: lanes1-synth lanes1-floorplan lanes1-place lanes1-cts lanes1-route lanes1-eco lanes1-final lanes1-flow
+.PHONY: lanes1-synth lanes1-floorplan lanes1-place lanes1-cts lanes1-route lanes1-eco lanes1-final lanes1-flow lanes1-picture
 
 lanes1-synth: technology lanes1-sources
 	$(call stage,lanes1-synth,lanes1-sources,tools/synth.tcl $(FUNC_SDC),$(LANES1_SYNTH_DIR)/$(LANES1).v)
@@ -247,6 +247,14 @@ lanes1-final: lanes1-eco
 	$(call stage,lanes1-final,lanes1-eco,,$(LANES1_RESULTS)/6_final.gds)
 
 lanes1-flow: lanes1-final
+
+# Pictures of the derivative's routed layout, for its documents
+lanes1-picture: lanes1-final
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LANES1_RESULTS)/6_final.def IMAGE=doc/lanes1_layout.png \
+	  IMAGE_SMALL=doc/lanes1_layout_small.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -threads 4 -exit scripts/layout_picture.tcl > $(LANES1_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(LANES1_BUILD)/picture.log; exit 1; }
+	grep -A7 "logic cells" $(LANES1_BUILD)/picture.log
 
 run-lanes1-synth run-lanes1-floorplan run-lanes1-place run-lanes1-cts run-lanes1-route run-lanes1-eco run-lanes1-final:
 	$(MAKE) --no-print-directory $(subst lanes1-,,$@) $(LANES1_VARS)

@@ -133,6 +133,7 @@ foreach unit $units {
 }
 
 # Legend under the die
+# A unit with no cells, such as lane 1 of the one-lane derivative, is left out.
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set width [expr {[$die dx] / double($dbu)}]
@@ -140,6 +141,9 @@ set height [expr {[$die dy] / double($dbu)}]
 set x 2.0
 foreach unit $units {
   lassign $unit key group patterns colour
+  if {[dict get $counts $key] == 0} {
+    continue
+  }
   set text [dict get $legend $key]
   add_label -position [list $x -6.0] -anchor "left center" -color $colour -size 14 $text
   set x [expr {$x + 8.0 + 2.9 * [string length $text]}]
