@@ -491,7 +491,11 @@ macros from the bottom to the top of the core, and the gap is the one place
 where wires on M2 to M5 can cross it (run r12, trial g). Over the macro
 columns only M6 runs east and west, so global routing keeps 15% of M6's
 tracks in reserve instead of the platform's 25% (``lanes1/flow/fastroute.tcl``),
-which ended the last overflow at macro pin edges (trial i). Level 9 bank 1
+which ended the last overflow at macro pin edges (trial i). On the routed
+layout M6 is 32% used over the macros and 54% at the two pin edges that
+overflowed in trial g, where about a third of the tracks are full, and
+detailed routing ends with no violation by its sixth iteration (run r13).
+Level 9 bank 1
 stands 12.4 um lower than bank 0, in the east column, so that the middle of
 its address pins is level with the middle of level 8's read data across
 the channel. The level-10 banks and all descriptor banks are turned the
@@ -638,10 +642,13 @@ Neither slot has a register of its own. The grant mux takes both slots'
 *Vieques-IOMMU specification*, section "One-lane derivative". The
 interface's pin order puts the 260 response and fault pins (57.3 um) between
 the two request groups, so the two slots cannot both sit under the register.
-The register is expected between the groups in the south band, which leaves
-slot 1's bits 0 to 40 um and slot 0's 45 to 85 um of wire. That fits the
-request inputs' 364.6 ps inside the block, and the longer wires of slot 0
-add hold margin.
+The register was expected between the groups in the south band, with slot
+1's bits 0 to 40 um and slot 0's 45 to 85 um of wire. Placement put it at
+x = 30 to 60 um instead, over slot 0's pins, so slot 0's bits reach it with
+0 to 30 um and slot 1's with 45 um or more (run r13). Both fit the request
+inputs' 364.6 ps inside the block. Hold at slot 0 then rests on the port
+buffer and the grant mux alone, and the input register's clock gate hangs
+one buffer up the tree (section "Clock tree" below).
 
 The context banks stand at the outer edges of spine 4's columns, east of the
 search spine, so their channel is 26.6 um wide (191.72 to 218.32 um). The
@@ -726,6 +733,17 @@ the pin, against 360 and 90 um in the two-lane block, so the insertion delay
 is expected to be lower. The SRAM clock pins are taken off the net before the
 tree and hung on copies of the nearest leaf buffers after it, as in the
 two-lane block. ``hclk`` serves the west strip only.
+
+The input register's clock gate is moved after the tree from its leaf
+buffer's output to the buffer's input (``EARLY_CLOCK_GATES``), so that its
+140 flops are clocked about 15 ps at FF and 31 ps at SS ahead of the mean
+arrival. A request input's hold budget counts from a reference register and
+gets no credit for the clock path that both share, so the early and late
+derates of the whole tree, about 20 ps at FF, come on top of the
+uncertainty. The move gives that back to the request inputs. One buffer is
+as far as the flops can go, because port registers must stay within 5% of
+the period (34.5 ps) of the mean at every corner, and at SS they stand
+32.5 ps ahead of it (run r13).
 
 Scan chains
 ~~~~~~~~~~~

@@ -1110,15 +1110,18 @@ pattern.
 Hold at the request inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The request inputs have a minimum input delay of 0 ps from the mean clock
-arrival at the port registers, so their hold slack is the delay from the pin
-to the register less the register's hold time, the 8 ps uncertainty and the
-register's clock arrival beyond that mean. The two-lane block ends at
-+2.4 ps there, set by the repair. The derivative plans for +10 ps at FF by
-placement. The lane's one input register takes both slots' bits through the
-grant mux, and it stands between the two request groups near the context
-channel, so every request bit runs at least the mux and about 15 um of wire
-(slot 1's nearest bits) after its port buffer, and slot 0's bits 45 um or
-more. The input register's flops hang on leaves of one branch of the tree,
-so that their clock arrivals stay within a few picoseconds of their mean.
-The first placed database is timed for each slot apart.
+The request inputs have a minimum input delay of 0 ps from a reference
+register whose clock arrives at the mean over all ``core_clk`` registers.
+Their hold slack is the delay from the pin to the input register, less that
+register's hold time, the 8 ps uncertainty, the register's clock arrival
+beyond the mean, and the derates on both clock paths, since a reference pin
+earns no credit for the path that launch and capture share (about 20 ps at
+FF). The two-lane block ends at +2.4 ps there, set by the repair. The lane's
+one input register takes both slots' bits through the grant mux, and
+placement puts it over slot 0's pins, so slot 0's nearest bits run only a
+port buffer and the mux (about 35 ps at FF). Its clock gate therefore hangs
+one buffer up the tree, which clocks its flops 15 ps (FF) to 31 ps (SS)
+ahead of the mean, as far as the 34.5 ps allowed to port registers lets it.
+The derivative's margin is +9 ps at FF on slot 0 and +21 ps on slot 1, not
+the +10 ps first planned, which assumed at least 45 um of wire on slot 0's
+bits and left out the derates (run r13).
