@@ -248,6 +248,16 @@ lanes1-final: lanes1-eco
 
 lanes1-flow: lanes1-final
 
+# Early sign-off on the derivative's placed design, and its global-route
+# overflow, as for the two-lane block
+.PHONY: lanes1-early lanes1-overflow
+
+lanes1-early: lanes1-place
+	signoff run $(LANES1_CONFIG) --early $(LANES1_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/lanes1_early
+
+lanes1-overflow: lanes1-route
+	$(MAKE) --no-print-directory check-overflow $(LANES1_VARS)
+
 # Pictures of the derivative's routed layout, for its documents
 lanes1-picture: lanes1-final
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LANES1_RESULTS)/6_final.def IMAGE=doc/lanes1_layout.png \
