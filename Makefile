@@ -199,7 +199,7 @@ LANES1_CONFIG = signoff/vieques_iommu_lanes1.toml
 .PHONY: lanes1-sources lanes1-bench lanes1-function run-lanes1-sources
 
 lanes1-sources: metal-sources
-	$(call stage,lanes1-sources,metal-sources,lanes1/sources.py lanes1/design.json,$(LANES1_SRC)/tb/runs.txt)
+	$(call stage,lanes1-sources,metal-sources,lanes1/sources.py lanes1/design.json lanes1/tb/vq_grant.svh,$(LANES1_SRC)/tb/runs.txt)
 
 run-lanes1-sources:
 	python3 lanes1/sources.py --source $(METAL_SRC) --design lanes1/design.json --out $(LANES1_SRC)

@@ -57,7 +57,9 @@
       "build/lanes1/src/tb/vq_bench.sv",
       "build/lanes1/src/tb/vieques_iommu_lanes1_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/lanes1/src/tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

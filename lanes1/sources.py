@@ -93,9 +93,18 @@ def main():
     write(os.path.join(out, "tb", "vieques_iommu_lanes1_tb.sv"), bench)
 
     tb_files = ["tb/vq_model_pkg.sv", "tb/vq_bench.sv", "tb/vieques_iommu_lanes1_tb.sv"]
-    for path in tb_files[:2]:
-        write(os.path.join(out, path), read(os.path.join(args.source, path)))
-    write(os.path.join(out, "tb", "files.f"), "\n".join(rtl_files + model_files + tb_files) + "\n")
+    write(os.path.join(out, tb_files[0]), read(os.path.join(args.source, tb_files[0])))
+
+    # Bench body: the grant check in every run, and its own test
+    body_file = os.path.join(tb_in, "vq_bench.sv")
+    body = read(body_file)
+    body = substitute(body, r"^(    // Acceptance\n)", r"    grant_edge(ready, valid);\n\n\1", body_file, re.M)
+    body = substitute(body, r"^(  //-+\n  // Run\n)", r'  `include "vq_grant.svh"\n\n\1', body_file, re.M)
+    body = substitute(body, r'^([ \t]*)("hstatus": test_hstatus\(\);\n)', r'\1\2\1"grant": test_grant();\n', body_file, re.M)
+    write(os.path.join(out, tb_files[1]), body)
+    grant_file = os.path.join(os.path.dirname(os.path.abspath(__file__)), "tb", "vq_grant.svh")
+    write(os.path.join(out, "tb", "vq_grant.svh"), read(grant_file))
+    write(os.path.join(out, "tb", "files.f"), "\n".join(["+incdir+tb"] + rtl_files + model_files + tb_files) + "\n")
 
     # Runs: those that sign-off runs, from the design file
     design = json.loads(read(args.design))
