@@ -74,7 +74,7 @@
       "+test=ahb +seed=39",
       "+test=hstatus +seed=40",
       "+test=resets +seed=41 +verilator+rand+reset+1",
-      "+test=race +seed=42"
+      "+test=grant +seed=42"
     ]
   },
   "spec": "doc/interface.rst",
