@@ -555,9 +555,10 @@ out for the review.
      - moderate
      - The interface and the specification state the idle cycle. The
        sustained workload keeps both slots busy and is not affected.
-     - ``+test=workload`` and ``+test=order`` at ``LANES = 1``; a case
-       with lone requests on alternating slots that checks each
-       acceptance cycle is still to be added to the derivative's bench
+     - ``+test=grant`` at ``LANES = 1`` (each acceptance edge of lone
+       requests on alternating slots and of runs on one slot), the grant
+       check in every run of the derivative's bench, ``+test=workload`` and
+       ``+test=order`` among them
    * - L5
      - The next grant after a token cycle, and the first grant after a
        core reset, were not defined. With both slots busy and a token in
@@ -568,9 +569,10 @@ out for the review.
        a token cycle moves the grant like any other and takes the turn of
        the slot granted in it, and ``grant_q`` is cleared by the core reset,
        so slot 0 is granted first.
-     - ``+test=race`` and ``+test=order`` at ``LANES = 1`` (tokens with
-       both slots busy); exact acceptance cycles around a token are not
-       yet checked by the bench
+     - ``+test=grant`` at ``LANES = 1`` (the slot taken after each token
+       cycle with both slots busy, and the first grant after core resets
+       while slot 1 holds the grant), and the grant check in every run of
+       the derivative's bench
    * - L6
      - "Without contention" was defined per slot, but the derivative's
        completion queue answers both slots in acceptance order, so a slot 0
@@ -614,3 +616,26 @@ out for the review.
      - The breakdown is taken from the registers that synthesis keeps and
        adds up to 13,334.
      - none
+   * - D3
+     - The derivative's bench did not check exact acceptance cycles. It
+       checked only that a slot refused in one cycle was granted in the
+       next. A grant that stays with its slot through a token cycle, one
+       that a core reset does not clear and one that changes slot every
+       cycle, asked or not, each passed all twelve runs when put into a
+       copy of the RTL.
+     - moderate
+     - The derivative's bench follows the grant from the ports and checks
+       ``req_ready`` against it in every cycle of every run: slot 0 first
+       after a core reset, then the other slot if it asks and the same slot
+       otherwise, with a token cycle counted as a grant. ``+test=grant``
+       replaces the second ``+test=race`` seed. One case stays open. With
+       slot 1 asking alone as ``req_ready`` comes up after a core reset,
+       the derivative grants slot 1 first, because the cycles in which
+       ``req_ready`` is still held low move the grant as token cycles do.
+       The interface says that slot 0 is granted first, so the check
+       accepts either slot there until the text or the RTL is changed.
+     - ``+test=grant``, which fails on all three faults, as do from four
+       to eleven other runs through the grant check
+
+Finding D3 came later than the review, from the derivative's bench, and
+settles the coverage that L4 and L5 left open.
