@@ -631,9 +631,12 @@ out for the review.
        replaces the second ``+test=race`` seed. One case stays open. With
        slot 1 asking alone as ``req_ready`` comes up after a core reset,
        the derivative grants slot 1 first, because the cycles in which
-       ``req_ready`` is still held low move the grant as token cycles do.
-       The interface says that slot 0 is granted first, so the check
-       accepts either slot there until the text or the RTL is changed.
+       ``req_ready`` is still held low move the grant as token cycles do,
+       against the interface's "slot 0 is granted first". The interface and
+       the specification now say so, since the RTL of release 1.3 is kept.
+       The bench accepts either slot first in that case, because the ports
+       do not show in which cycle the core's reset synchroniser lets the
+       grant move.
      - ``+test=grant``, which fails on all three faults, as do from four
        to eleven other runs through the grant check
 

@@ -175,8 +175,11 @@ otherwise both bits of ``req_ready`` are high. With ``LANES = 1`` at most one
 bit of ``req_ready`` is high in a cycle. The next cycle is granted to the
 slot that is not granted now if that slot has ``req_valid`` high, and
 otherwise to the same slot again. A token cycle counts as a grant like any
-other, so it takes the turn of the slot granted in it. After a core reset
-slot 0 is granted first. With both slots busy they alternate, and each token
+other, so it takes the turn of the slot granted in it. A core reset gives
+the turn to slot 0, and the cycles after it in which ``req_ready`` is still
+held low move the turn by the same rule. Slot 0 is therefore granted first
+unless slot 1 alone has ``req_valid`` high in those cycles, and then slot 1
+may be granted first. With both slots busy they alternate, and each token
 cycle delays one slot's turn by two cycles. A lone slot is taken every cycle,
 and the lane idles one cycle whenever traffic moves from one lone slot to
 the other.

@@ -993,7 +993,9 @@ request slots reach the single lane.
      - 16
 
 The grant is a register, ``grant_q``, cleared by the core reset, that names
-the slot offered the lane. The next cycle goes to the other slot if it has
+the slot offered the lane. It moves by the rule below in every cycle after
+the reset, including those in which ``req_ready`` is still held low, so a
+slot 1 that asks alone then is granted first. The next cycle goes to the other slot if it has
 ``req_valid`` high, and otherwise to the same slot again, so two busy slots
 alternate exactly and a lone slot is taken every cycle. A token cycle moves
 the grant like any other cycle, so it takes the turn of the slot granted in
