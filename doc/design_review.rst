@@ -639,6 +639,40 @@ out for the review.
        grant move.
      - ``+test=grant``, which fails on all three faults, as do from four
        to eleven other runs through the grant check
+   * - D1
+     - Hold at the request inputs ended at +1.8 ps at FF on slot 0
+       (``req_data[39]``), against the +10 ps planned by placement. The
+       plan's slack formula left out the early and late derates on the
+       reference register's and the input register's clock paths (about
+       20 ps at FF, with no credit for the shared path), and placement put
+       the input register over slot 0's pins, so slot 0's bits ran a port
+       buffer and the grant mux with almost no wire.
+     - serious
+     - The input register's clock gate hangs one buffer up the tree, so its
+       flops are clocked 15 ps (FF) to 31 ps (SS) ahead of the mean, as far
+       as the 34.5 ps allowed to port registers lets them. Slot 0 ends at
+       +9.4 ps and slot 1 at +21.5 ps at FF. The specification gives +9 ps
+       as the derivative's margin and why.
+     - run r13 (each slot timed apart before and after); sign-off's slack
+       and clocks checks
+   * - D2
+     - Global routing keeps only 15% of M6 in reserve, against the
+       platform's 25%, to end the last three overflowing edges at macro pin
+       edges, and the margin given away was not measured.
+     - moderate
+     - Kept at 15%, measured on the routed layout: M6 is 32% used over the
+       macros and 54% at the two pin edges of trial g, and detailed routing
+       reaches no violation in its sixth iteration. Moving those macros was
+       not tried.
+     - run r13 (``scripts/layer_use.py`` and the router's iterations)
+   * - D4
+     - The derivative's picture in run r12 was trial g's, not the routed
+       layout's.
+     - minor
+     - ``make lanes1-picture`` draws the routed layout into
+       ``doc/lanes1_layout.png`` and a small copy for the README.
+     - none
 
-Finding D3 came later than the review, from the derivative's bench, and
-settles the coverage that L4 and L5 left open.
+Findings D1 to D4 came later than the review, from the first routed
+layout and the derivative's bench. D3 settles the coverage that L4 and L5
+left open.
