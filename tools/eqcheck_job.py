@@ -1,20 +1,19 @@
 #!/usr/bin/env python3
-"""Write the eqcheck job that proves a netlist of vieques_iommu against the RTL."""
+"""Write the eqcheck job that proves a netlist of vieques_iommu or its derivative against the RTL."""
 
 import argparse
 import re
 import shutil
 from pathlib import Path
 
-TOP = "vieques_iommu"
 CLOCKS = ("core_clk", "hclk")
 
 
-def without_port(text, port):
+def without_port(text, port, top):
     """The netlist with an output port turned into a wire, as the reference lacks it."""
-    header = re.search(r"module\s+" + TOP + r"\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
     if not header:
-        raise SystemExit(f"eqcheck_job: no module {TOP} in the netlist")
+        raise SystemExit(f"eqcheck_job: no module {top} in the netlist")
     ports = [name.strip() for name in header.group(1).split(",")]
     if port not in ports:
         raise SystemExit(f"eqcheck_job: the netlist has no port {port}")
@@ -29,6 +28,7 @@ def without_port(text, port):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", default="vieques_iommu")
     parser.add_argument("--golden", type=Path, help="a netlist to prove against, in place of the RTL's ref.v")
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--stages", type=Path, required=True)
@@ -43,12 +43,12 @@ def main():
     inputs = folder / "in"
     text = args.netlist.read_text()
     for port in args.remove_port:
-        text = without_port(text, port)
+        text = without_port(text, port, args.top)
     (inputs / "netlist.v").write_text(text)
     if args.golden:
         golden = args.golden.read_text()
         for port in args.remove_port:
-            golden = without_port(golden, port)
+            golden = without_port(golden, port, args.top)
         (inputs / "golden.v").write_text(golden)
     shutil.rmtree(inputs / "stages", ignore_errors=True)
     shutil.copytree(args.stages.resolve(), inputs / "stages")
@@ -65,8 +65,8 @@ def main():
         coarse = "true"
     job = f"""input_paths:
 {paths}
-verilog_design1_top: '{TOP}'
-verilog_design2_top: '{TOP}'
+verilog_design1_top: '{args.top}'
+verilog_design2_top: '{args.top}'
 liberty_files: [{libraries}]
 mode: replace
 golden_x: free

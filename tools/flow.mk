@@ -129,6 +129,7 @@ endef
 # low, so that the netlist is compared in functional mode. eqcheck refuses
 # paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one below.
+EQ_TOP ?= vieques_iommu
 EQ_DIR ?= $(BUILD)/eqcheck
 EQ_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(SYNTH_NETLIST))
 EQ_RTL ?= rtl
@@ -137,11 +138,11 @@ EQ_STAGES ?= $(SYNTH_DIR)/stages
 define prove_equivalence
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top vieques_iommu $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	gatesyn ref --top $(EQ_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(EQ_RTL)/vq_pkg.sv \
 	  $(filter-out $(EQ_RTL)/vq_pkg.sv,$(sort $(wildcard $(EQ_RTL)/*.sv))) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	python3 tools/eqcheck_job.py --netlist $(EQ_NETLIST) --stages $(EQ_STAGES) \
+	python3 tools/eqcheck_job.py --top $(EQ_TOP) --netlist $(EQ_NETLIST) --stages $(EQ_STAGES) \
 	  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out $(EQ_DIR)
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
@@ -152,15 +153,19 @@ endef
 define prove_netlists
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	python3 tools/eqcheck_job.py --golden $(EQ_GOLDEN) --netlist $(EQ_NETLIST) --stages $(EQ_STAGES) \
+	python3 tools/eqcheck_job.py --top $(EQ_TOP) --golden $(EQ_GOLDEN) --netlist $(EQ_NETLIST) --stages $(EQ_STAGES) \
 	  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out $(EQ_DIR)
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
 endef
 
 # Unknown-value check after reset, in the four-state simulator
+XCHECK_TOP ?= vieques_iommu
+XCHECK_BUILD ?= $(BUILD)/xcheck
+
 define run_xcheck
-	XCHECK_SOURCES=$(XCHECK_SOURCES) XCHECK_NETLIST=$(XCHECK_NETLIST) bash tools/run_xcheck.sh
+	XCHECK_SOURCES=$(XCHECK_SOURCES) XCHECK_NETLIST=$(XCHECK_NETLIST) XCHECK_TOP=$(XCHECK_TOP) XCHECK_BUILD=$(XCHECK_BUILD) \
+	  bash tools/run_xcheck.sh
 endef
 
 # Global-route overflow

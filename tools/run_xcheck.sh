@@ -2,19 +2,22 @@
 # Four-state X check in Poppy: no control output unknown after both resets.
 # XCHECK_SOURCES names a patched copy of the sources (rtl, models, tb), and
 # XCHECK_NETLIST a routed netlist to check as well, with cell models written
-# from the typical Liberty.
+# from the typical Liberty. XCHECK_TOP is the block under test, XCHECK_BUILD
+# the folder of the runs.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 period=${1:-0.6896}
-build=build/xcheck
+build=${XCHECK_BUILD:-build/xcheck}
+top=${XCHECK_TOP:-vieques_iommu}
 sources=${XCHECK_SOURCES:-.}
 netlist=${XCHECK_NETLIST:-}
 mkdir -p "$build"
 
 run_check() {
   local name=$1 files=$2 status=0 last
-  poppy sim -f "$files" --top vieques_iommu_xcheck_tb +period_ns="$period" > "$build/$name.log" 2>&1 || status=$?
+  poppy sim -f "$files" --top vieques_iommu_xcheck_tb +define+XCHECK_DUT="$top" +period_ns="$period" \
+    > "$build/$name.log" 2>&1 || status=$?
   grep -e '^ERROR' -e 'BENCH' -e '^core edges' "$build/$name.log" | head -20 || true
   last=$(grep -v -e ': warning: ' -e '^poppy: warning' -e '^[[:space:]]*$' "$build/$name.log" | tail -1)
   if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
