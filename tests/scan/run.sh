@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a gate-level netlist: run.sh [NETLIST] [BUILD]
+# Scan shift simulation of a gate-level netlist: run.sh [NETLIST] [BUILD] [TOP]
 set -euo pipefail
 trap 'echo "FAIL"' ERR
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 netlist="$(realpath -m "${1:-$root/build/flow/results/asap7/vieques_iommu/base/6_final.v}")"
 build="$(realpath -m "${2:-/var/cache/vieques/checks/scan}")"
+top="${3:-vieques_iommu}"
 platform="$root/build/platform/asap7_7m"
 seed="${SEED:-1}"
 
@@ -43,7 +44,7 @@ yosys -q -l cells.log -p "$(printf 'read_liberty -ignore_miss_func %s; ' "${libe
 # Two build jobs and one simulation thread keep the run within two cores.
 verilator --binary --timing --timescale 1ns/1ps -j 2 --threads 1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-  --top-module scan_shift_tb -Mdir obj \
+  --top-module scan_shift_tb -DSCAN_DUT="$top" -Mdir obj \
   cells.v physical_cells.v "$root"/models/*.sv "$netlist" "$root/tests/scan/scan_shift_tb.sv" \
   > verilator.log 2>&1 || { tail -20 verilator.log; echo "FAIL"; exit 1; }
 

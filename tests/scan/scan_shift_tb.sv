@@ -1,4 +1,8 @@
-// Scan shift through every chain of the gate-level vieques_iommu
+// Scan shift through every chain of the gate-level vieques_iommu or its derivative
+`ifndef SCAN_DUT
+`define SCAN_DUT vieques_iommu
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -21,7 +25,7 @@ module scan_shift_tb;
   wire ahb_resp;
   wire [31:0] ahb_rdata;
 
-  vieques_iommu dut (
+  `SCAN_DUT dut (
     .core_clk(clock),
     .hclk(clock),
     .core_rst_n(1'b1),

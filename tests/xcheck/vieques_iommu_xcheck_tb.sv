@@ -1,4 +1,8 @@
 // Four-state check: control outputs and the status registers stay known after both resets, from an all-X start
+`ifndef XCHECK_DUT
+`define XCHECK_DUT vieques_iommu
+`endif
+
 module vieques_iommu_xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -31,7 +35,7 @@ module vieques_iommu_xcheck_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  vieques_iommu dut (.*);
+  `XCHECK_DUT dut (.*);
 
   assign ahb_ready = ahb_readyout;
 
