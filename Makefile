@@ -269,6 +269,22 @@ lanes1-picture: lanes1-final
 run-lanes1-synth run-lanes1-floorplan run-lanes1-place run-lanes1-cts run-lanes1-route run-lanes1-eco run-lanes1-final:
 	$(MAKE) --no-print-directory $(subst lanes1-,,$@) $(LANES1_VARS)
 
+# Checks of the derivative's layout
+# The own checks run on its routed layout with its settings and sources, and
+# write their logs under build/lanes1/checks. Its routed netlist is proved
+# against its RTL directly.
+LANES1_CHECKS = $(LANES1_BUILD)/checks
+
+.PHONY: lanes1-checks lanes1-equivalence
+
+lanes1-checks: lanes1-final
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(LANES1_VARS) CHECKS=$(LANES1_CHECKS) XCHECK_SOURCES=$(LANES1_SRC) \
+	  XCHECK_BUILD=$(LANES1_CHECKS)/xcheck
+
+lanes1-equivalence: lanes1-final
+	$(MAKE) --no-print-directory run-equivalence EQ_TOP=$(LANES1) EQ_DIR=$(LANES1_BUILD)/equivalence \
+	  EQ_NETLIST=$(LANES1_RESULTS)/6_final.v EQ_RTL=$(LANES1_SRC)/rtl EQ_STAGES=$(LANES1_SYNTH_DIR)/stages
+
 .PHONY: run-technology run-synth run-floorplan run-place run-cts run-route run-eco run-final
 
 run-technology:
@@ -337,8 +353,11 @@ CHECKS = $(BUILD)/checks
 # Each check reads the layout as it was built and never starts the flow, so
 # that a planted fault is judged as it stands. checks runs every one of them
 # after the flow, and fails if any failed. LAYOUT_RESULTS picks the layout:
-# the flow's by default, the ECO's in make signoff.
+# the flow's by default, the ECO's in make signoff. LAYOUT_DESIGN and
+# LAYOUT_CONFIG name its top and its flow settings.
 LAYOUT_RESULTS ?= $(FLOW_RESULTS)
+LAYOUT_DESIGN ?= $(FLOW_DESIGN)
+LAYOUT_CONFIG ?= $(FLOW_CONFIG)
 XCHECK_SOURCES ?= .
 XCHECK_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 OWN_CHECKS = check-floorplan check-vt check-layers check-pins check-scan check-xcheck
@@ -350,7 +369,7 @@ checks: final
 
 check-floorplan:
 	mkdir -p $(CHECKS)
-	DEF_FILE=$(LAYOUT_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk UTILIZATION_TARGET=62 \
+	DEF_FILE=$(LAYOUT_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(LAYOUT_CONFIG) UTILIZATION_TARGET=62 \
 	  openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.log
 
 check-vt:
@@ -368,11 +387,12 @@ check-pins:
 
 check-scan:
 	mkdir -p $(CHECKS)
-	bash tests/scan/run.sh $(LAYOUT_RESULTS)/6_final.v $(CHECKS)/scan | tee $(CHECKS)/scan.log
+	bash tests/scan/run.sh $(LAYOUT_RESULTS)/6_final.v $(CHECKS)/scan $(LAYOUT_DESIGN) | tee $(CHECKS)/scan.log
 
 check-xcheck:
 	mkdir -p $(CHECKS)
-	$(MAKE) --no-print-directory xcheck XCHECK_SOURCES=$(XCHECK_SOURCES) XCHECK_NETLIST=$(XCHECK_NETLIST) | tee $(CHECKS)/xcheck.log
+	$(MAKE) --no-print-directory xcheck XCHECK_SOURCES=$(XCHECK_SOURCES) XCHECK_NETLIST=$(XCHECK_NETLIST) \
+	  XCHECK_TOP=$(LAYOUT_DESIGN) | tee $(CHECKS)/xcheck.log
 
 # Pictures for the documents
 # The layout shows the standard cells of each unit in a colour of their own,
