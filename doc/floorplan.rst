@@ -761,3 +761,8 @@ The derivative's floorplan check is the one above, with three changes.
 Macros may also be turned MY or R0, and each must face a partner across a
 channel of 1 to 30 um or open rows on its pin edge. Every macro signal pin
 must lie on an M4 track. The west pins end at the middle of the die.
+
+``make lanes1-checks`` runs it on the routed layout with the derivative's
+own settings, beside the other own checks. The scan shift simulation
+flushes all 16 chains (843 flops on the ``hclk`` chain, 832 or 833 on each
+``core_clk`` chain).

@@ -162,3 +162,28 @@ has a record beside this table.
      - 0
      - 8,437 (with taps; 23 macros add 13,403)
      - ``r12_lanes1_floorplan.rst``
+   * - r13
+     - 272.16 x 136.08
+     - one-lane derivative: request paths read by slot, the input
+       register's clock gate one buffer up the tree (slot 0 hold +1.8 to
+       +9.4 ps at FF), M6 track use measured; slack, electrical and clock
+       checks only
+     - +17.2
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - log not kept
+     - ``r13_lanes1_request_hold.rst``
+   * - r14
+     - 272.16 x 136.08
+     - one-lane derivative: r12's trial i built again with the same DEF, the
+       own checks on it and the proof of its routed netlist against its RTL
+       (equivalent); sign-off not run again
+     - +11.2
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 8,437 (with taps; 23 macros add 13,403)
+     - ``r14_lanes1_checks.rst``
