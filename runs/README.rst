@@ -173,7 +173,7 @@ has a record beside this table.
      - +2.9
      - 0
      - 0
-     - log not kept
+     - 8,280 (sign-off's cell area)
      - ``r13_lanes1_request_hold.rst``
    * - r14
      - 272.16 x 136.08
