@@ -7,7 +7,6 @@ import re
 import sys
 from pathlib import Path
 
-TOP = "vieques_iommu"
 ROUTING = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_LAYER = "M7"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -94,11 +93,11 @@ def die_of(def_path):
     return x2 - x1, y2 - y1
 
 
-def netlist_ports(path):
+def netlist_ports(path, top):
     text = path.read_text()
-    module = re.search(rf"^module\s+{TOP}\s*\((.*?)^endmodule", text, re.S | re.M)
+    module = re.search(rf"^module\s+{top}\s*\((.*?)^endmodule", text, re.S | re.M)
     if not module:
-        raise CheckError(f"{path} has no module {TOP}")
+        raise CheckError(f"{path} has no module {top}")
     ports = {}
     for direction, bits, name in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\w+)\s*;", module.group(1), re.M):
         if bits:
@@ -108,7 +107,7 @@ def netlist_ports(path):
         else:
             ports[name] = direction.upper()
     if not ports:
-        raise CheckError(f"{path}: module {TOP} declares no ports")
+        raise CheckError(f"{path}: module {top} declares no ports")
     return ports
 
 
@@ -137,6 +136,7 @@ def edges_touched(shape, width, height):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", type=Path)
+    parser.add_argument("--top", default="vieques_iommu", help="the block's module and macro name")
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="the routed layout, for the die size")
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--order", type=Path, required=True, help="pin order CSV")
@@ -148,7 +148,7 @@ def main():
                 raise CheckError(f"{path} not found")
         macro, pins, obstructions = read_lef(args.lef)
         die = die_of(args.def_file)
-        ports = netlist_ports(args.netlist)
+        ports = netlist_ports(args.netlist, args.top)
         order = read_order(args.order)
     except (CheckError, ValueError) as error:
         print(f"check_abstract: {error}")
@@ -159,8 +159,8 @@ def main():
     width, height = macro["size"]
 
     # Macro
-    if macro["name"] != TOP:
-        problems.append(f"the macro is {macro['name']}, not {TOP}")
+    if macro["name"] != args.top:
+        problems.append(f"the macro is {macro['name']}, not {args.top}")
     if macro["class"] != "BLOCK":
         problems.append(f"the macro is of class {macro['class']}, not BLOCK")
     if macro["origin"] != (0.0, 0.0):

@@ -44,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds", type=Path)
     parser.add_argument("--layer-map", type=Path, default=default_layer_map(), help="KLayout .lyp of the full kit")
+    parser.add_argument("--top", help="the one top cell that the GDS must have")
     args = parser.parse_args()
 
     try:
@@ -76,6 +77,9 @@ def main():
     for name in ROUTING:
         routed += sum(shapes.get(number, 0) for number in numbers[name])
     failed = False
+    if args.top and tops != [args.top]:
+        print(f"check_gds_layers: the top cells are {', '.join(tops) or 'none'}, not {args.top} alone")
+        failed = True
     if routed == 0:
         print("check_gds_layers: no shape on M1 to M7, so this is no routed layout")
         failed = True

@@ -10,7 +10,6 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-TOP = "vieques_iommu"
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 GROUPS = (
@@ -111,18 +110,18 @@ def boundary_sdcs(path, work):
     return block_path, model_path
 
 
-def write_wrapper(netlist, path):
+def write_wrapper(netlist, top, path):
     """A top that holds the model as its one instance, with the block's own port names."""
     text = netlist.read_text()
-    module = re.search(rf"^module\s+{TOP}\s*\((.*?)^endmodule", text, re.S | re.M)
+    module = re.search(rf"^module\s+{top}\s*\((.*?)^endmodule", text, re.S | re.M)
     if not module:
-        raise CheckError(f"{netlist} has no module {TOP}")
+        raise CheckError(f"{netlist} has no module {top}")
     ports = re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\w+)\s*;", module.group(1), re.M)
     if not ports:
-        raise CheckError(f"{netlist}: module {TOP} declares no ports")
-    lines = [f"module {TOP}_model_top ({', '.join(name for _, _, name in ports)});"]
+        raise CheckError(f"{netlist}: module {top} declares no ports")
+    lines = [f"module {top}_model_top ({', '.join(name for _, _, name in ports)});"]
     lines += [f"  {direction} {bits + ' ' if bits else ''}{name};" for direction, bits, name in ports]
-    lines.append(f"  {TOP} u_block ({', '.join(f'.{name}({name})' for _, _, name in ports)});")
+    lines.append(f"  {top} u_block ({', '.join(f'.{name}({name})' for _, _, name in ports)});")
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
     names = set()
@@ -133,6 +132,14 @@ def write_wrapper(netlist, path):
         else:
             names.add(name)
     return names
+
+
+def model_names(path):
+    """The library name of a timing model and the cells that it holds."""
+    text = path.read_text(errors="replace")
+    library = re.search(r'^library\s*\(\s*"?([\w.]+)"?\s*\)', text, re.M)
+    cells = re.findall(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+    return (library.group(1) if library else None), cells
 
 
 # Timing sessions
@@ -249,6 +256,7 @@ def compare(block, model, tolerance):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("handoff", type=Path, help="hand-off folder")
+    parser.add_argument("--top", default="vieques_iommu", help="the block's module name, which names its views")
     parser.add_argument("--libs", nargs=2, action="append", metavar=("CORNER", "FILES"), required=True,
                         help="the corner's cell and macro Liberty files, separated by blanks")
     parser.add_argument("--work", type=Path, required=True)
@@ -259,26 +267,34 @@ def main():
 
     args.work.mkdir(parents=True, exist_ok=True)
     libs = {corner: files.split() for corner, files in args.libs}
-    netlist = args.handoff / f"{TOP}.v"
+    netlist = args.handoff / f"{args.top}.v"
     failed = False
     try:
         missing = [corner for corner in CORNERS if not libs.get(corner)]
         if missing:
             raise CheckError(f"no libraries given for {', '.join(missing)}")
-        needed = [netlist] + [args.handoff / f"{TOP}_{corner}.spef" for corner in CORNERS]
-        needed += [args.handoff / f"{TOP}_{mode}.sdc" for mode in MODES]
-        needed += [args.handoff / f"{TOP}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+        needed = [netlist] + [args.handoff / f"{args.top}_{corner}.spef" for corner in CORNERS]
+        needed += [args.handoff / f"{args.top}_{mode}.sdc" for mode in MODES]
+        needed += [args.handoff / f"{args.top}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
         needed += [Path(lib) for corner in CORNERS for lib in libs[corner]]
         absent = [str(path) for path in needed if not path.is_file()]
         if absent:
             raise CheckError(f"missing {', '.join(absent[:4])}{' ...' if len(absent) > 4 else ''}")
-        wrapper = args.work / "model_top.v"
-        ports = write_wrapper(netlist, wrapper)
         for mode in MODES:
-            computed = helper_calls(args.handoff / f"{TOP}_{mode}.sdc")
+            for corner in CORNERS:
+                view = f"{mode}_{corner}"
+                library, cells = model_names(args.handoff / f"{args.top}_{view}.lib")
+                if library != f"{args.top}_{view}" or cells != [args.top]:
+                    raise CheckError(
+                        f"{args.top}_{view}.lib is library {library} with cells {', '.join(cells) or 'none'}, "
+                        f"not library {args.top}_{view} with the one cell {args.top}")
+        wrapper = args.work / "model_top.v"
+        ports = write_wrapper(netlist, args.top, wrapper)
+        for mode in MODES:
+            computed = helper_calls(args.handoff / f"{args.top}_{mode}.sdc")
             if computed:
-                raise CheckError(f"{TOP}_{mode}.sdc does not hold every figure in place: {computed[0][:120]}")
-        sdcs = {mode: boundary_sdcs(args.handoff / f"{TOP}_{mode}.sdc", args.work) for mode in MODES}
+                raise CheckError(f"{args.top}_{mode}.sdc does not hold every figure in place: {computed[0][:120]}")
+        sdcs = {mode: boundary_sdcs(args.handoff / f"{args.top}_{mode}.sdc", args.work) for mode in MODES}
     except CheckError as error:
         print(f"check_timing_model: {error}")
         print("FAIL")
@@ -290,17 +306,17 @@ def main():
         # Each mode's constraints as the chip reads them, on the netlist alone
         for mode in MODES:
             sessions[mode, "read"] = pool.submit(
-                run_session, f"{mode} constraints", libs["slow"], netlist, TOP, None,
-                args.handoff / f"{TOP}_{mode}.sdc", args.work / f"{mode}_read.tsv", 1, True)
+                run_session, f"{mode} constraints", libs["slow"], netlist, args.top, None,
+                args.handoff / f"{args.top}_{mode}.sdc", args.work / f"{mode}_read.tsv", 1, True)
         for mode in MODES:
             for corner in CORNERS:
                 block_sdc, model_sdc = sdcs[mode]
                 view = f"{mode}_{corner}"
                 sessions[view, "block"] = pool.submit(
-                    run_session, f"{view} block", libs[corner], netlist, TOP,
-                    args.handoff / f"{TOP}_{corner}.spef", block_sdc, args.work / f"{view}_block.tsv", args.threads)
+                    run_session, f"{view} block", libs[corner], netlist, args.top,
+                    args.handoff / f"{args.top}_{corner}.spef", block_sdc, args.work / f"{view}_block.tsv", args.threads)
                 sessions[view, "model"] = pool.submit(
-                    run_session, f"{view} model", [args.handoff / f"{TOP}_{view}.lib"], wrapper, f"{TOP}_model_top",
+                    run_session, f"{view} model", [args.handoff / f"{args.top}_{view}.lib"], wrapper, f"{args.top}_model_top",
                     None, model_sdc, args.work / f"{view}_model.tsv", 1)
     results = {}
     for key, future in sessions.items():
@@ -326,7 +342,7 @@ def main():
                 rows, problems, largest = compare(block, model, args.tolerance)
             except CheckError as error:
                 rows, problems, largest = [], [str(error)], 0.0
-            print(f"\n{mode} at the {corner} corner ({args.handoff / f'{TOP}_{view}.lib'})")
+            print(f"\n{mode} at the {corner} corner ({args.handoff / f'{args.top}_{view}.lib'})")
             print(f"  {'group':<9} {'kind':<13} {'ports':>5} {'block':>10} {'model':>10} {'diff':>7}  worst port")
             for group, kind, count, ours, theirs, difference, note in rows:
                 if ours is None:
