@@ -532,13 +532,17 @@ paths:
 # platform's seven-layer copy, which couples slightly differently. The
 # constraints are written out with every figure in place, and the timing
 # models are written from them without the driving cells.
+# VIEW_NAME, HANDOFF, HANDOFF_RESULTS and HANDOFF_TARGET pick the block,
+# the two-lane block's by default.
+VIEW_NAME = vieques_iommu
+HANDOFF_TARGET = handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
 HANDOFF_RESULTS = $(METAL_RESULTS)
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
-VIEWS = vieques_iommu.lef vieques_iommu_pin_order.csv \
-  $(foreach mode,func shift,$(foreach corner,slow fast,vieques_iommu_$(mode)_$(corner).lib))
+VIEWS = $(VIEW_NAME).lef $(VIEW_NAME)_pin_order.csv \
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_NAME)_$(mode)_$(corner).lib))
 
 # The kit's clock gates pass the clock only under a condition on their
 # enables, so with scan_en held high the timer leaves the gated registers
@@ -548,15 +552,19 @@ handoff_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HA
 HANDOFF_SLOW_LIBS = $(call handoff_libs,$(SLOW_LIBS))
 HANDOFF_FAST_LIBS = $(call handoff_libs,$(FAST_LIBS))
 
-.PHONY: check-views views
+.PHONY: check-views views run-handoff
 
 handoff: metal-layout
+	$(MAKE) --no-print-directory run-handoff
+
+run-handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)/liberty
-	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/vieques_iommu.gds
-	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/vieques_iommu.v
-	cp $(HANDOFF_RESULTS)/pin_order.csv $(HANDOFF)/vieques_iommu_pin_order.csv
-	python3 scripts/stamp_view.py $(HANDOFF)/vieques_iommu_pin_order.csv --source "the floorplan's pin placement"
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/$(VIEW_NAME).gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/$(VIEW_NAME).v
+	cp $(HANDOFF_RESULTS)/pin_order.csv $(HANDOFF)/$(VIEW_NAME)_pin_order.csv
+	python3 scripts/stamp_view.py $(HANDOFF)/$(VIEW_NAME)_pin_order.csv --target $(HANDOFF_TARGET) \
+	  --source "the floorplan's pin placement"
 
 	for lib in $(filter-out $(HANDOFF_SLOW_LIBS) $(HANDOFF_FAST_LIBS),$(SLOW_LIBS) $(FAST_LIBS)); do \
 	  copy=$(HANDOFF_WORK)/liberty/$$(basename $$lib); \
@@ -565,27 +573,29 @@ handoff: metal-layout
 	done
 
 	LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules SPEF_FILE=$(HANDOFF)/vieques_iommu_slow.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules SPEF_FILE=$(HANDOFF)/$(VIEW_NAME)_slow.spef \
 	  openroad -no_splash -no_init -threads 4 -exit scripts/extract_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
-	sed -i 's/^\*DATE .*/*DATE ""/' $(HANDOFF)/vieques_iommu_slow.spef
-	cp $(HANDOFF)/vieques_iommu_slow.spef $(HANDOFF)/vieques_iommu_fast.spef
+	sed -i 's/^\*DATE .*/*DATE ""/' $(HANDOFF)/$(VIEW_NAME)_slow.spef
+	cp $(HANDOFF)/$(VIEW_NAME)_slow.spef $(HANDOFF)/$(VIEW_NAME)_fast.spef
 
 	for mode in func shift; do \
 	  LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) SLOW_LIBS="$(HANDOFF_SLOW_LIBS)" FAST_LIBS="$(HANDOFF_FAST_LIBS)" \
-	    SPEF_FILE=$(HANDOFF)/vieques_iommu_slow.spef SDC_FILE=constraints/vieques_iommu_$$mode.sdc \
-	    OUT=$(HANDOFF)/vieques_iommu_$$mode.sdc \
+	    SPEF_FILE=$(HANDOFF)/$(VIEW_NAME)_slow.spef SDC_FILE=constraints/vieques_iommu_$$mode.sdc \
+	    OUT=$(HANDOFF)/$(VIEW_NAME)_$$mode.sdc \
 	    openroad -no_splash -no_init -threads 4 -exit scripts/write_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
-	  python3 scripts/stamp_view.py $(HANDOFF)/vieques_iommu_$$mode.sdc --source "constraints/vieques_iommu_$$mode.sdc"; \
-	  grep -v '^set_driving_cell' $(HANDOFF)/vieques_iommu_$$mode.sdc > $(HANDOFF_WORK)/model_$$mode.sdc; \
+	  python3 scripts/stamp_view.py $(HANDOFF)/$(VIEW_NAME)_$$mode.sdc --target $(HANDOFF_TARGET) \
+	    --source "constraints/vieques_iommu_$$mode.sdc"; \
+	  grep -v '^set_driving_cell' $(HANDOFF)/$(VIEW_NAME)_$$mode.sdc > $(HANDOFF_WORK)/model_$$mode.sdc; \
 	done
 
 	$(handoff_views)
-	python3 scripts/stamp_view.py $(HANDOFF)/vieques_iommu.lef --source "the routed layout, with obstructions on M1 to M7"
+	python3 scripts/stamp_view.py $(HANDOFF)/$(VIEW_NAME).lef --target $(HANDOFF_TARGET) \
+	  --source "the routed layout, with obstructions on M1 to M7"
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    python3 scripts/stamp_view.py $(HANDOFF)/vieques_iommu_$${mode}_$$corner.lib \
+	    python3 scripts/stamp_view.py $(HANDOFF)/$(VIEW_NAME)_$${mode}_$$corner.lib --target $(HANDOFF_TARGET) \
 	      --source "the routed layout, mode $$mode, $$corner corner, no source latency at the clock ports"; \
 	  done; \
 	done
@@ -602,18 +612,19 @@ check-views:
 
 check-handoff-layers:
 	mkdir -p $(HANDOFF_WORK)/checks
-	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/check_gds_layers.py $(HANDOFF)/vieques_iommu.gds \
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/check_gds_layers.py $(HANDOFF)/$(VIEW_NAME).gds --top $(VIEW_NAME) \
 	  | tee $(HANDOFF_WORK)/checks/gds_layers.log
 
 check-abstract:
 	mkdir -p $(HANDOFF_WORK)/checks
-	python3 scripts/check_abstract.py $(HANDOFF)/vieques_iommu.lef --def $(HANDOFF_DEF) --netlist $(HANDOFF)/vieques_iommu.v \
-	  --order $(HANDOFF)/vieques_iommu_pin_order.csv | tee $(HANDOFF_WORK)/checks/abstract.log
+	python3 scripts/check_abstract.py $(HANDOFF)/$(VIEW_NAME).lef --top $(VIEW_NAME) --def $(HANDOFF_DEF) \
+	  --netlist $(HANDOFF)/$(VIEW_NAME).v --order $(HANDOFF)/$(VIEW_NAME)_pin_order.csv | tee $(HANDOFF_WORK)/checks/abstract.log
 
 check-timing-model:
 	mkdir -p $(HANDOFF_WORK)/checks
-	python3 scripts/check_timing_model.py $(HANDOFF) --libs slow "$(HANDOFF_SLOW_LIBS)" --libs fast "$(HANDOFF_FAST_LIBS)" \
-	  --work $(HANDOFF_WORK)/checks/timing_model --jobs 2 --threads 2 | tee $(HANDOFF_WORK)/checks/timing_model.log
+	python3 scripts/check_timing_model.py $(HANDOFF) --top $(VIEW_NAME) --libs slow "$(HANDOFF_SLOW_LIBS)" \
+	  --libs fast "$(HANDOFF_FAST_LIBS)" --work $(HANDOFF_WORK)/checks/timing_model --jobs 2 --threads 2 \
+	  | tee $(HANDOFF_WORK)/checks/timing_model.log
 
 # The committed views, copied from a hand-off built on the final layout
 views:
