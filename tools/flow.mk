@@ -109,17 +109,18 @@ endef
 # Each timing model comes from a session of its own, with one corner's
 # libraries and one mode's constraints without the driving cells, which
 # write_timing_model would count into every arc.
+# VIEW_NAME names the files and the libraries.
 define handoff_views
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs="$(HANDOFF_SLOW_LIBS)"; else libs="$(HANDOFF_FAST_LIBS)"; fi; \
-	    LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) LIBS="$$libs" SPEF=$(HANDOFF)/vieques_iommu_$$corner.spef \
-	      SDC=$(HANDOFF_WORK)/model_$$mode.sdc VIEW=$${mode}_$$corner MODEL=$(HANDOFF)/vieques_iommu_$${mode}_$$corner.lib \
+	    LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) LIBS="$$libs" SPEF=$(HANDOFF)/$(VIEW_NAME)_$$corner.spef \
+	      SDC=$(HANDOFF_WORK)/model_$$mode.sdc VIEW=$(VIEW_NAME)_$${mode}_$$corner MODEL=$(HANDOFF)/$(VIEW_NAME)_$${mode}_$$corner.lib \
 	      $(LAYPNR) -threads 4 -exit tools/handoff.tcl > $(HANDOFF_WORK)/model_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(HANDOFF_WORK)/model_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) ABSTRACT=$(HANDOFF)/vieques_iommu.lef \
+	LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) ABSTRACT=$(HANDOFF)/$(VIEW_NAME).lef \
 	  $(LAYPNR) -threads 4 -exit tools/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 endef

@@ -23,4 +23,4 @@ set_joint_inputs 0
 # max_clock_tree_path give as well. The top must not add it again.
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name vieques_iommu_$::env(VIEW) $::env(MODEL)
+write_timing_model -library_name $::env(VIEW) $::env(MODEL)
