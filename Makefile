@@ -532,8 +532,8 @@ paths:
 # platform's seven-layer copy, which couples slightly differently. The
 # constraints are written out with every figure in place, and the timing
 # models are written from them without the driving cells.
-# VIEW_NAME, HANDOFF, HANDOFF_RESULTS and HANDOFF_TARGET pick the block,
-# the two-lane block's by default.
+# VIEW_NAME, HANDOFF, HANDOFF_RESULTS and HANDOFF_TARGET pick the block: the
+# two-lane block's by default, the derivative's in the lanes1- targets.
 VIEW_NAME = vieques_iommu
 HANDOFF_TARGET = handoff
 HANDOFF_WORK = $(HANDOFF)/work
@@ -630,3 +630,21 @@ check-timing-model:
 views:
 	mkdir -p views
 	for view in $(VIEWS); do cp $(HANDOFF)/$$view views/$$view; done
+
+# One-lane derivative hand-off
+# The same recipe and checks on the derivative's routed layout, into a
+# folder of its own. Its views keep the two-lane block's constraints, which
+# name only ports.
+LANES1_HANDOFF_VARS = VIEW_NAME=$(LANES1) HANDOFF=$(LANES1_BUILD)/handoff HANDOFF_RESULTS=$(LANES1_RESULTS) \
+  HANDOFF_TARGET=lanes1-handoff
+
+.PHONY: lanes1-handoff lanes1-check-views lanes1-views
+
+lanes1-handoff: lanes1-final
+	$(MAKE) --no-print-directory run-handoff $(LANES1_HANDOFF_VARS)
+
+lanes1-check-views:
+	$(MAKE) --no-print-directory check-views $(LANES1_HANDOFF_VARS)
+
+lanes1-views:
+	$(MAKE) --no-print-directory views $(LANES1_HANDOFF_VARS)
