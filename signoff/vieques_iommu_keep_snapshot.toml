@@ -72,9 +72,15 @@ needs = ["build/handoff/vieques_iommu.v", "$eco_results/6_final.def"]
 committed = "views/vieques_iommu.lef"
 built = "build/handoff/vieques_iommu.lef"
 
+# The timing models are named by mode, so that the pattern leaves out the
+# one-lane derivative's models beside them.
 [[rebuilt]]
-committed = "views/vieques_iommu_*.lib"
-built = "build/handoff/vieques_iommu_*.lib"
+committed = "views/vieques_iommu_func_*.lib"
+built = "build/handoff/vieques_iommu_func_*.lib"
+
+[[rebuilt]]
+committed = "views/vieques_iommu_shift_*.lib"
+built = "build/handoff/vieques_iommu_shift_*.lib"
 
 [[rebuilt]]
 committed = "views/vieques_iommu_pin_order.csv"
