@@ -47,3 +47,19 @@ vieques_iommu-stale_status,setup_slack_ns,0.006763
 vieques_iommu-stale_status,synth_cells,57896
 vieques_iommu-stale_status,timed_endpoints,88524
 vieques_iommu-stale_status,wire_length_um,781295
+vieques_iommu_lanes1,bench_hit_latency_cycles,6
+vieques_iommu_lanes1,bench_lookups_per_lane_kcycle,999.3
+vieques_iommu_lanes1,bench_miss_latency_cycles,17
+vieques_iommu_lanes1,cell_area_um2,8279.89
+vieques_iommu_lanes1,core_area_um2,35290.6
+vieques_iommu_lanes1,die_area_um2,37035.5
+vieques_iommu_lanes1,excepted_endpoints,1444
+vieques_iommu_lanes1,exceptions,14
+vieques_iommu_lanes1,hold_slack_ns,0.002887
+vieques_iommu_lanes1,max_delays_ns,0.6896
+vieques_iommu_lanes1,period_ns,0.6896
+vieques_iommu_lanes1,power_mw,144.02
+vieques_iommu_lanes1,setup_slack_ns,0.017175
+vieques_iommu_lanes1,synth_cells,39385
+vieques_iommu_lanes1,timed_endpoints,57350
+vieques_iommu_lanes1,wire_length_um,531187
