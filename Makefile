@@ -12,7 +12,7 @@ HANDOFF = $(BUILD)/handoff
 
 include tools/flow.mk
 
-.PHONY: technology synth floorplan place cts route eco final flow early equivalence bench signoff handoff \
+.PHONY: technology synth floorplan place cts route eco final flow early equivalence bench signoff lanes1-signoff handoff \
   lanes1 test-router xcheck checks picture hold-cells test-schedule
 
 # Content hashes
@@ -438,9 +438,12 @@ METAL_CONFIG = signoff/vieques_iommu_$(METAL_NAME).toml
 # moves by up to 3.3 GB between runs. Each run peaks in its first seven
 # minutes, while the sign-off process itself holds 8 to 10 GB and the
 # routing, timing and bench checks start together, so peaks of runs started
-# together coincide. Any two side by side would pass 40 GB, the budget that
-# keeps 8 GB of the machine's 48 GB free, so the runs go one after another
-# with 14 jobs each. (Five jobs each, three side by side, reached 48 GB.)
+# together coincide. The one-lane derivative peaked at 22,758 MB alone with
+# 14 jobs (16 min, run r15) and is planned at 26,000 MB to
+# allow for the same spread. Any two side by side would pass 40 GB, the
+# budget that keeps 8 GB of the machine's 48 GB free, so the runs go one
+# after another with 14 jobs each. (Five jobs each, three side by side,
+# reached 48 GB.)
 # The schedule starts the next run only while the planned peaks of the runs
 # still going plus its own stay within the budget, so a further
 # configuration is one more entry here, and one with a small enough peak
@@ -448,11 +451,13 @@ METAL_CONFIG = signoff/vieques_iommu_$(METAL_NAME).toml
 SIGNOFF_BUDGET_MB = 40000
 SIGNOFF_RUNS = base=signoff/vieques_iommu.toml:14:30200 \
   $(ECO_NAME)=$(ECO_CONFIG):14:27400 \
-  $(METAL_NAME)=$(METAL_CONFIG):14:26800
+  $(METAL_NAME)=$(METAL_CONFIG):14:26800 \
+  lanes1=$(LANES1_CONFIG):14:26000
 
-signoff: final eco-layout metal-layout metal-synth
+signoff: final eco-layout metal-layout metal-synth lanes1-flow
 	$(MAKE) --no-print-directory eco-except
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory lanes1-handoff
 	status=0; \
 	python3 scripts/signoff_schedule.py --budget-mb $(SIGNOFF_BUDGET_MB) --log-dir $(BUILD) \
 	  --memory-csv $(BUILD)/signoff_memory.csv --args="$(SIGNOFF_ARGS)" $(SIGNOFF_RUNS) || status=1; \
@@ -461,6 +466,20 @@ signoff: final eco-layout metal-layout metal-synth
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory metal-equivalence || status=1; \
 	$(MAKE) --no-print-directory check-busy > $(BUILD)/check_busy.log 2>&1 || { tail -5 $(BUILD)/check_busy.log; status=1; }; \
+	$(MAKE) --no-print-directory lanes1-checks || status=1; \
+	$(MAKE) --no-print-directory lanes1-check-views || status=1; \
+	$(MAKE) --no-print-directory lanes1-equivalence || status=1; \
+	exit $$status
+
+# The one-lane derivative alone: its layout, hand-off, sign-off, own checks,
+# view checks and equivalence proof
+lanes1-signoff: lanes1-flow
+	$(MAKE) --no-print-directory lanes1-handoff
+	status=0; \
+	signoff run $(LANES1_CONFIG) -j 14 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory lanes1-checks || status=1; \
+	$(MAKE) --no-print-directory lanes1-check-views || status=1; \
+	$(MAKE) --no-print-directory lanes1-equivalence || status=1; \
 	exit $$status
 
 # The schedule's own test, with a stand-in for the sign-off command
@@ -477,9 +496,13 @@ eco-except: eco-layout
 # flow at full size, early sign-off on the placed design, the layout checks
 # of sign-off on the routed design (open items would be listed in
 # signoff/pending), the own target checks and equivalence of the routed
-# netlist with the RTL. .ci/run calls the steps one by one and counts them.
-CI_FUNCTION_STEPS = test-function bench lanes1 test-router test-eco-function metal-bench test-schedule
-CI_LAYOUT_STEPS = flow test-early test-layout test-overflow checks equivalence
+# netlist with the RTL. The one-lane derivative gets its function checks,
+# its flow through detailed routing, early sign-off, the overflow check, the
+# own checks and its proof. .ci/run calls the steps one by one and counts
+# them.
+CI_FUNCTION_STEPS = test-function bench lanes1 test-router test-eco-function metal-bench test-schedule lanes1-function
+CI_LAYOUT_STEPS = flow test-early test-layout test-overflow checks equivalence \
+  lanes1-flow lanes1-early lanes1-overflow lanes1-checks lanes1-equivalence
 TEST_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
 .PHONY: test test-function test-eco-function test-early test-layout test-overflow check-overflow
