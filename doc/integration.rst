@@ -415,6 +415,70 @@ may name one of the six layers, and with their blocks and lines taken out of
 the kit's files every derived file must equal the kit's. A derived LEF with
 M8 left in, or with the M3 spacing changed, fails it.
 
+One-lane derivative
+-------------------
+
+``vieques_iommu_lanes1`` is the same block with one lookup lane, for a root
+complex that needs half the request rate (*Vieques-IOMMU specification*,
+section "One-lane derivative"). It is a hard block of its own, 272.16 by
+136.08 um on M1 to M7, with 23 SRAM macros, and everything above holds for it
+except where this section says otherwise.
+
+At the ports the only difference is how requests are taken. Both request
+slots exist, but they share one lane: at most one bit of ``req_ready`` is high
+in a cycle, the two slots take turns while both ask, a lone slot is taken
+every cycle, and the lane idles one cycle whenever traffic moves from one
+lone slot to the other (*Vieques-IOMMU interface*, section "Request
+channel"). Responses return on the slot that the request came in on, and
+the lane answers both slots in the order it accepted them, so a hit behind
+an older miss of the other slot waits for it. ``INFO[3:0]`` reads 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``vieques_iommu``
+     - ``vieques_iommu_lanes1``
+   * - outline
+     - 361.26 x 180.63 um
+     - 272.16 x 136.08 um
+   * - south pins
+     - 520 at 0.648 um
+     - 520 at 0.192 um, 2 um between groups, x = 22.80 to 129.66 um
+   * - west pins
+     - 150, 4.14 to 90 um
+     - 150, 3.67 to 68.05 um
+   * - M7 supply straps
+     - 22 ``VDD`` and 22 ``VSS``
+     - 16 ``VDD`` and 17 ``VSS``, ``VSS`` at x = 6.16 um plus multiples of
+       16.2 um, each ``VDD`` 8.1 um east of its ``VSS``, from 2.151 to
+       133.929 um
+   * - SRAM macros
+     - 43
+     - 23
+   * - scan chains
+     - 15 of about 1,304 flops and the ``hclk`` chain of 840
+     - 15 of 832 or 833 flops and the ``hclk`` chain of 843, which sets the
+       shift length
+
+The pins keep the interface's order and layers, so the groups take only
+107 um of the south edge, under its western part. The budgets under
+`Boundary timing`_ and the SDC are the same. Inside the block the request
+inputs' register is clocked one buffer ahead of the mean arrival, to keep
+hold margin at FF, so at SS it stands 32.5 ps ahead of the mean, within
+the 34.5 ps that sign-off allows port registers. The budgets still count from the mean,
+and the chip sees nothing of this beyond the timing models' arcs.
+
+``make lanes1-handoff`` builds the derivative's views into
+``build/lanes1/handoff``, each file named ``vieques_iommu_lanes1`` with the
+same suffixes as the two-lane block's, and ``make signoff`` runs it. The
+LEF, pin order and timing models are committed under ``views/`` beside the
+two-lane block's. Figures of its layout are those of the release run of
+release 1.4 (run r16): mean ``core_clk`` arrival 346.9 ps at SS, 256.9 ps at
+TT and 206.1 ps at FF, ``hclk`` 154.0, 110.3 and 86.5 ps, static IR drop
+2.58% on ``VDD`` and 2.14% on ``VSS`` with ideal supplies on its M7 pins,
+and 144 mW at TT on the sustained workload, 133 mW of it in the macros.
+
 Estimates
 ---------
 
