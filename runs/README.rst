@@ -187,3 +187,14 @@ has a record beside this table.
      - 0
      - 8,437 (with taps; 23 macros add 13,403)
      - ``r14_lanes1_checks.rst``
+   * - r15
+     - 272.16 x 136.08
+     - one-lane derivative: r13's layout, full sign-off with the outline
+       goal and the committed views, figures recorded: SIGNOFF PASS
+     - +17.2
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,280 (sign-off's cell area)
+     - ``r15_lanes1_signoff.rst``
