@@ -418,9 +418,8 @@ M8 left in, or with the M3 spacing changed, fails it.
 One-lane derivative
 -------------------
 
-``vieques_iommu_lanes1`` is the same block with one lookup lane, for a root
-complex that needs half the request rate (*Vieques-IOMMU specification*,
-section "One-lane derivative"). It is a hard block of its own, 272.16 by
+``vieques_iommu_lanes1`` is the same block with one lookup lane
+(*Vieques-IOMMU specification*, section "One-lane derivative"). It is a hard block of its own, 272.16 by
 136.08 um on M1 to M7, with 23 SRAM macros, and everything above holds for it
 except where this section says otherwise.
 
