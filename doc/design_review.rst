@@ -526,7 +526,8 @@ out for the review.
        85 um within the request inputs' 364.6 ps. The hold plan rests on
        each slot's own wire.
      - ``+test=latency`` at ``LANES = 1`` (hit latency 6); setup and hold
-       at the input register by slot on the first placed database
+       at the input register by slot in run r13, which found that placement
+       put the register over slot 0's pins (finding D1)
    * - L2
      - Every macro bottom edge of the plan was a multiple of the M4 pitch.
        The abstracts put signal pins at 0.060 + 0.288k um from the origin,
