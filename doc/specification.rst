@@ -1059,7 +1059,7 @@ ratio of 1.224. The same ratio gives about 48,200 placed instances for the
 derivative, against the planned 49,000, so nothing needs to be added or cut.
 The placed count is read from the derivative's own database after the clock
 tree and repair, without taps, fill and decap cells, and recorded against this
-estimate.
+estimate: the signed-off layout has 47,317 (run r15).
 
 Outline
 ~~~~~~~
