@@ -198,3 +198,16 @@ has a record beside this table.
      - 0
      - 8,280 (sign-off's cell area)
      - ``r15_lanes1_signoff.rst``
+   * - r16
+     - 272.16 x 136.08
+     - release 1.4: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       clone of ``0967ba2``, SIGNOFF PASS on the derivative and on release
+       1.1's, 1.2's and 1.3's layouts, own and view checks on 1.3's and the
+       derivative's layouts
+     - +17.2
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,280 (sign-off's cell area)
+     - ``r16_release_1_4.rst``
