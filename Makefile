@@ -435,7 +435,8 @@ METAL_CONFIG = signoff/vieques_iommu_$(METAL_NAME).toml
 # release run's schedule. Release 1.1's layout peaked at 30,147 and 29,759 MB
 # (19 min), stale_status at 24,116 and 27,377 MB (16 to 18 min) and
 # keep_snapshot at 26,710 and 24,555 MB (34 to 35 min), so a run's peak
-# moves by up to 3.3 GB between runs. Each run peaks in its first seven
+# moves by up to 3.3 GB between runs. In release 1.4's run (r16) they peaked
+# at 30,459, 25,628 and 24,328 MB, and the derivative at 22,041 MB. Each run peaks in its first seven
 # minutes, while the sign-off process itself holds 8 to 10 GB and the
 # routing, timing and bench checks start together, so peaks of runs started
 # together coincide. The one-lane derivative peaked at 22,758 MB alone with
@@ -449,7 +450,7 @@ METAL_CONFIG = signoff/vieques_iommu_$(METAL_NAME).toml
 # configuration is one more entry here, and one with a small enough peak
 # runs beside another. A run that fails or is killed fails make signoff.
 SIGNOFF_BUDGET_MB = 40000
-SIGNOFF_RUNS = base=signoff/vieques_iommu.toml:14:30200 \
+SIGNOFF_RUNS = base=signoff/vieques_iommu.toml:14:30500 \
   $(ECO_NAME)=$(ECO_CONFIG):14:27400 \
   $(METAL_NAME)=$(METAL_CONFIG):14:26800 \
   lanes1=$(LANES1_CONFIG):14:26000
