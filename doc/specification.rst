@@ -1021,8 +1021,8 @@ slots busy, so the lane takes one request a cycle less the token cycles,
 the same figure as one lane of the two-lane block against the limit of 990
 lookups per 1,000 cycles.
 
-Size
-~~~~
+Size of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
 
 The first synthesis of the derivative (the release 1.3 RTL at ``LANES = 1``,
 slow corner, registers kept by name) gave the figures below, next to those of
