@@ -177,7 +177,7 @@ their ``+test`` argument.
        alone keeps tail, phase, overflow flag, drop count and configured flag
        in flops, read back through ``QSEL``, ``QSTAT`` and ``QDROP``. Each
        record carries a phase bit. The router now reads two words for each
-       record and drains one record every three cycles at best.
+       record and drains one written record every three cycles at best.
      - ``+test=faults``
 
 Cases settled without a finding: the completion queue bound in the 17-cycle
@@ -286,8 +286,9 @@ for each finding. Its runs pass on release 1.0's router and on release
        cycle sustained. Over a long time the figure is 2, since each record
        is dropped at most once and the lanes make two a cycle.
      - minor
-     - The text now gives 2 a cycle sustained, 4 in one cycle and 2 1/3 for
-       about 380 cycles while the buffer drains. The conclusion stands.
+     - The text now gives 2 a cycle sustained, 4 in one cycle and 2 1/2 for
+       about 256 cycles while the buffer drains records that the check
+       drops. The conclusion stands.
      - ``+test=sum``, ``+test=drop4``
    * - Q9
      - "An advance writes the tail and phase that the record was sent with"

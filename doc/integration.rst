@@ -122,9 +122,11 @@ Pins
 ----
 
 The south edge carries, from west to east, request slot 0, response slot 0,
-the fault write channel, response slot 1 and request slot 1, 520 pins at a
-pitch of 0.648 um. Each bus runs LSB west and pins alternate between M3 and
-M5. This is the root complex's bit order, so its pins can line up under the
+the fault write channel, response slot 1 and request slot 1, 520 pins in
+all. Each request slot's 130 pins stand 0.192 um apart under its lane (x =
+98.61 to 123.37 um and 237.86 to 262.62 um), and the 260 response and fault
+pins about 0.41 um apart between them. The pin order file gives each pin's
+place. Each bus runs LSB west and pins alternate between M3 and M5. This is the root complex's bit order, so its pins can line up under the
 block without crossing. The west edge carries 150 pins on M4 and M6 by turns,
 from 4.14 to 90 um above the die's bottom and in this order from the south:
 the scan ports, ``hresetn``, the AHB-Lite inputs, ``hclk``, the AHB-Lite
@@ -329,9 +331,10 @@ flags an overflow. Software reads these by writing ``QSEL``, polling
 token clears the overflow flag and the drop count, and it restarts the ring,
 so the guest zeroes the ring and resets ``h`` and ``p`` with it.
 
-The router drains at most one record every three ``core_clk`` cycles and waits
-while ``flt_ready`` is low. Records wait in the 128-record fault buffer
-meanwhile, and lookups never wait for them.
+The router drains at most one written record every three ``core_clk``
+cycles, and one that it drops every two. It waits while ``flt_ready`` is low,
+and records wait in the 128-record fault buffer meanwhile. Lookups never wait
+for them.
 
 Scan
 ----
@@ -442,7 +445,8 @@ an older miss of the other slot waits for it. ``INFO[3:0]`` reads 1.
      - 361.26 x 180.63 um
      - 272.16 x 136.08 um
    * - south pins
-     - 520 at 0.648 um
+     - 520, each request slot's 130 at 0.192 um, the 260 response and fault
+       pins at about 0.41 um between them
      - 520 at 0.192 um, 2 um between groups, x = 22.80 to 129.66 um
    * - west pins
      - 150, 4.14 to 90 um

@@ -143,7 +143,8 @@ Request channel
 A request is accepted on a ``core_clk`` rising edge at which ``req_valid[s]``
 and ``req_ready[s]`` are both high. That edge is called E0 below.
 ``req_ready`` is a register output and never depends on ``req_valid`` in the
-same cycle.
+same cycle. Once ``req_valid[s]`` is high, it stays high, with the slot's
+``req_data`` unchanged, until the request is accepted.
 
 .. list-table:: Request slot (128 bits)
    :header-rows: 1
@@ -176,10 +177,10 @@ bit of ``req_ready`` is high in a cycle. The next cycle is granted to the
 slot that is not granted now if that slot has ``req_valid`` high, and
 otherwise to the same slot again. A token cycle counts as a grant like any
 other, so it takes the turn of the slot granted in it. A core reset gives
-the turn to slot 0, and the cycles after it in which ``req_ready`` is still
-held low move the turn by the same rule. Slot 0 is therefore granted first
-unless slot 1 alone has ``req_valid`` high in those cycles, and then slot 1
-may be granted first. With both slots busy they alternate, and each token
+the turn to slot 0 in the cycle two before the first one in which
+``req_ready`` can be high again, and from there the turn moves by the same
+rule, so with both slots asking slot 0 has the first turn. With both slots
+busy they alternate, and each token
 cycle delays one slot's turn by two cycles. A lone slot is taken every cycle,
 and the lane idles one cycle whenever traffic moves from one lone slot to
 the other.
@@ -399,6 +400,8 @@ The AHB-Lite slave has 32-bit data, and only word transfers (``ahb_size``
 2) to word-aligned addresses are supported. Any other transfer, and any
 access to an unmapped address, gets an ERROR response. Reads of table space
 (``0x100`` to ``0x113``) get ERROR too. ERROR is the usual two-cycle response.
+The slave decodes all 32 bits of ``ahb_addr``, so the interconnect passes the
+offset within the block's window.
 IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_prot`` and ``ahb_burst``
 are ignored.
 
@@ -445,7 +448,7 @@ are ignored.
      - ``COMMIT``
      - write
      - ``[3:0]`` table, ``[27:16]`` index. Sends a table token with the
-       staged payload
+       staged payload. Other bits are ignored
 
 .. list-table:: Table tokens
    :header-rows: 1
@@ -499,11 +502,14 @@ are ignored.
    * - ``[122]``
      - valid
 
+Payload bits that the tables do not list are ignored.
+
 Register bits that the map does not list read as 0, except that ``CTRL``
 returns the whole word last written. A write to ``INFO``, ``STATUS``,
-``QSTAT`` or ``QDROP`` gets ERROR. Writes to ``CTRL`` and ``COMMIT`` take one
-wait state before their response, because the decision to answer ERROR
-depends on the write data. Other transfers take none.
+``QSTAT`` or ``QDROP`` gets ERROR. Writes to ``CTRL`` and ``COMMIT`` that pass
+the size, alignment and ``STATUS[1]`` checks take one wait state before their
+response, because the decision to answer ERROR then depends on the write
+data. Other transfers take none.
 
 A ``COMMIT`` with a table other than 1 to 5 or an index out of its range gets
 ERROR and sends nothing. A write to ``CTRL`` with a depth of 0 or above 11
@@ -511,8 +517,9 @@ gets ERROR and changes nothing. The staging words keep their values after a
 commit, so a range that differs in one word needs one staging write and a
 commit.
 
-Tokens cross to ``core_clk`` through a four-entry asynchronous FIFO. When it is
-full, a write that sends a token is held with wait states
+Tokens cross to ``core_clk`` through a four-entry asynchronous FIFO. Tokens
+leave the FIFO in the order of their writes, and the fault router applies
+queue and status tokens in that order. When it is full, a write that sends a token is held with wait states
 (``ahb_readyout`` low) until there is room. While the core side is in reset
 (``STATUS[1]`` low) every write to ``CTRL``, ``QSEL`` or ``COMMIT`` gets ERROR,
 sends nothing and changes no register. Writes to the staging words are always accepted.

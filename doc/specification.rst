@@ -364,7 +364,8 @@ that it keeps in flops, forms the entry address, tests for a full queue and
 sends the address and the record, with its phase bit, on the 192-bit write
 channel. When ``flt_ready`` is high the tail advances and the phase inverts on
 a wrap. The two word reads and the send take a cycle each, so the router
-drains one record every three cycles at best, 483 million records a second.
+drains one written record every three cycles at best, 483 million records a
+second, and one that the check drops every two.
 Lookups never wait for faults.
 
 Software writes words 0 and 1 only, through queue configure and head update
@@ -458,8 +459,8 @@ A single read-modify-write of one queue's counters a cycle was considered and
 rejected. Each record is dropped at most once and the lanes make at most two
 records a cycle, so drops arrive at up to two a cycle for as long as traffic
 lasts, up to four in one cycle, and each may name another queue. While the
-buffer drains 128 records of unconfigured queues, one in three cycles, the
-rate is 2 1/3 for about 380 cycles. One update a cycle would need an event
+buffer drains 128 records of unconfigured queues, one in two cycles, the
+rate is 2 1/2 for about 256 cycles. One update a cycle would need an event
 buffer without bound, or lose counts, against the rule that each dropped
 record adds one to its queue's count. Each queue therefore keeps its own
 saturating adder, fed from the merged events instead of from four
@@ -992,10 +993,11 @@ request slots reach the single lane.
      - 16 for each lane
      - 16
 
-The grant is a register, ``grant_q``, cleared by the core reset, that names
-the slot offered the lane. It moves by the rule below in every cycle after
-the reset, including those in which ``req_ready`` is still held low, so a
-slot 1 that asks alone then is granted first. The next cycle goes to the other slot if it has
+The grant is a register, ``grant_q``, held at slot 0 by the core reset, that
+names the slot offered the lane. It leaves its reset two cycles before the
+first cycle in which ``req_ready`` can be high again, as *Vieques-IOMMU
+interface*, section "Request channel", gives, and from then on moves by the
+rule below. The next cycle goes to the other slot if it has
 ``req_valid`` high, and otherwise to the same slot again, so two busy slots
 alternate exactly and a lone slot is taken every cycle. A token cycle moves
 the grant like any other cycle, so it takes the turn of the slot granted in
