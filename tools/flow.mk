@@ -149,17 +149,6 @@ define prove_equivalence
 	  status=$$?; tail -5 run.log; exit $$status
 endef
 
-# A netlist against another that the RTL was proved against, such as a
-# routed netlist against its synthesized netlist
-define prove_netlists
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	python3 tools/eqcheck_job.py --top $(EQ_TOP) --golden $(EQ_GOLDEN) --netlist $(EQ_NETLIST) --stages $(EQ_STAGES) \
-	  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out $(EQ_DIR)
-	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
-	  status=$$?; tail -5 run.log; exit $$status
-endef
-
 # Unknown-value check after reset, in the four-state simulator
 XCHECK_TOP ?= vieques_iommu
 XCHECK_BUILD ?= $(BUILD)/xcheck
@@ -174,73 +163,4 @@ endef
 # signoff/pending lists it.
 define check_overflow
 	python3 tools/check_overflow.py $(FLOW_LOGS)/5_1_grt.log --pending signoff/pending
-endef
-
-# Functional ECO
-# The patched RTL is synthesized as the frozen RTL was, the ECO script runs
-# on the routed database in laypnr, and the stock flow's last steps write
-# the final reports, netlist and GDS of the ECO's own flow variant.
-define synthesize_eco
-	mkdir -p $(ECO_SYNTH_DIR)
-	rm -rf $(ECO_SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(PLATFORM_DIR) $(ECO_SYNTH_DIR) $(ECO_SRC)/rtl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-040|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
-endef
-
-define flow_functional_eco
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/6_*
-	PLATFORM_DIR=$(PLATFORM_DIR) BASE_RESULTS=$(FLOW_RESULTS) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FUNC_SDC_FILE=constraints/vieques_iommu_func.sdc \
-	  ECO_EDITS=$(ECO_BUILD)/edits.tcl SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  $(LAYPNR) -threads $(ECO_THREADS) -exit -no_init $(ECO_DIR)/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
-	grep -E "FLW-09|worst slack" $(ECO_LOGS)/6_0_eco.log
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/pin_order.csv $(ECO_RESULTS)/pin_order.csv
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds > $(ECO_LOGS)/6_finish.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/6_finish.log; exit 1; }
-endef
-
-# Metal-only ECO
-# Each step of the ECO script runs in a laypnr session of its own: the edit
-# on release 1.2's database, the routing of the changed nets in a layout
-# that holds every other net as special wiring, and the checks, extraction
-# and timing of the layout with the new wires spliced in. The stock flow's
-# last steps then write the final reports, netlist and GDS.
-metal_session = PLATFORM_DIR=$(PLATFORM_DIR) START_RESULTS=$(ECO_RESULTS) RESULTS_DIR=$(METAL_RESULTS) \
-  REPORTS_DIR=$(METAL_REPORTS) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules LEF_FILES="$(HANDOFF_LEFS)" \
-  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" $(LAYPNR) -threads $(ECO_THREADS) -exit -no_init $(METAL_DIR)/eco.tcl
-
-define metal_dry_run
-	mkdir -p $(METAL_REPORTS) $(METAL_LOGS)
-	ECO_STEP=edit DRY_RUN=1 $(metal_session) > $(METAL_LOGS)/6_0_dry_run.log 2>&1 \
-	  || { tail -20 $(METAL_LOGS)/6_0_dry_run.log; exit 1; }
-	grep FLW-091 $(METAL_LOGS)/6_0_dry_run.log
-endef
-
-define flow_metal_eco
-	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
-	rm -f $(METAL_RESULTS)/6_* $(METAL_REPORTS)/eco_*
-	ECO_STEP=edit $(metal_session) > $(METAL_LOGS)/6_0_edit.log 2>&1 || { tail -20 $(METAL_LOGS)/6_0_edit.log; exit 1; }
-	grep FLW-091 $(METAL_LOGS)/6_0_edit.log
-	python3 scripts/eco_hold_nets.py hold $(METAL_REPORTS)/eco_edit.def --route $$(cat $(METAL_REPORTS)/eco_nets.txt) \
-	  --out $(METAL_REPORTS)/eco_held.def
-	ECO_STEP=route $(metal_session) > $(METAL_LOGS)/6_1_route.log 2>&1 || { tail -20 $(METAL_LOGS)/6_1_route.log; exit 1; }
-	grep -E "DRT-0199|GRT-0096" $(METAL_LOGS)/6_1_route.log | tail -2
-	python3 scripts/eco_hold_nets.py splice $(METAL_REPORTS)/eco_edit.def --routed $(METAL_REPORTS)/eco_routed.def \
-	  --nets $$(cat $(METAL_REPORTS)/eco_nets.txt) --out $(METAL_REPORTS)/eco_spliced.def
-	ECO_STEP=finish $(metal_session) > $(METAL_LOGS)/6_2_finish.log 2>&1 || { tail -20 $(METAL_LOGS)/6_2_finish.log; exit 1; }
-	for mode in func shift; do \
-	  ECO_STEP=timing MODE=$$mode SDC_FILE=constraints/vieques_iommu_$$mode.sdc $(metal_session) \
-	    > $(METAL_LOGS)/6_3_timing_$$mode.log 2>&1 || { tail -20 $(METAL_LOGS)/6_3_timing_$$mode.log; exit 1; }; \
-	  grep -E "^mode|worst slack|VIOLATED" $(METAL_LOGS)/6_3_timing_$$mode.log; \
-	done
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/pin_order.csv $(METAL_RESULTS)/pin_order.csv
-	$(FLOW_MAKE) FLOW_VARIANT=$(METAL_NAME) do-6_report do-gds > $(METAL_LOGS)/6_finish.log 2>&1 \
-	  || { tail -20 $(METAL_LOGS)/6_finish.log; exit 1; }
-	python3 scripts/eco_hold_nets.py compare $(ECO_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def \
-	  --nets $$(cat $(METAL_REPORTS)/eco_nets.txt) | tee $(METAL_REPORTS)/eco_compare.txt
 endef

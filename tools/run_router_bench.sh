@@ -1,17 +1,19 @@
 #!/usr/bin/env bash
 # Run the fault router testbench in Poppy, one run a line of tests/cases/router.txt
-#   tools/run_router_bench.sh [-j JOBS] [--timeout SECONDS] [--cases FILE]
+#   tools/run_router_bench.sh [-j JOBS] [--timeout SECONDS] [--cases FILE] [--sources DIR]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=4
 timeout_seconds=120
 cases=tests/cases/router.txt
+sources=.
 while [ $# -gt 0 ]; do
   case "$1" in
     -j) jobs=$2; shift 2 ;;
     --timeout) timeout_seconds=$2; shift 2 ;;
     --cases) cases=$2; shift 2 ;;
+    --sources) sources=$2; shift 2 ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
 done
@@ -37,8 +39,9 @@ fi
 build=build/tests/router
 rm -rf "$build"
 mkdir -p "$build/logs"
-files=(rtl/vq_pkg.sv rtl/vq_fault_router.sv rtl/vq_clock_gate.sv rtl/vq_sync.sv rtl/vq_sram_128x64.sv
-  models/ICGx1_ASAP7_75t_R.sv models/fakeram7_128x64.sv tests/router/vq_fault_router_tb.sv)
+# The router and its models come from SOURCES, a patched copy of rtl and models.
+files=("$sources"/rtl/{vq_pkg,vq_fault_router,vq_clock_gate,vq_sync,vq_sram_128x64}.sv
+  "$sources"/models/{ICGx1_ASAP7_75t_R,fakeram7_128x64}.sv tests/router/vq_fault_router_tb.sv)
 for file in "${files[@]}"; do
   if [ ! -f "$file" ]; then
     echo "FAIL: $file not found" >&2
