@@ -240,15 +240,15 @@ Power grid
      - 2.7
      - 21%
    * - M6
-     - straps
+     - straps, with supply pins at their east and west ends
      - 0.288
      - 10.8
      - 8%
    * - M7
-     - top straps, supply pins
+     - top straps, with supply pins at their north and south ends
      - 0.544
-     - 16.2
-     - 9%
+     - 8.1
+     - 18%
    * - M5 over macros
      - straps across the M4 supply bars
      - 0.12
@@ -262,47 +262,56 @@ alternate at half their pitch. The M6 to M7 vias are cut at a pitch of 78 nm,
 because the kit's rules want 45 nm between V6 cuts and the grid generator
 would place them 34 nm apart.
 
-The block draws about 168 mW, of which 77 mW are the macros (2.0 mW per
-256x64, 1.4 per 128x64, 1.1 per 256x32) and the rest the logic, estimated at
-an activity of 0.15 (0.2 at the inputs), or about 3.8 uA/um2 on average at
-0.7 V. The drop is dominated by the M1 and M2 rails between M5 straps, which
-are thin (0.018 um), next to clusters of clock buffers. With the block fed at
-its M7 pins, the static drop was estimated on the routed block for several
-grids:
+The product has no layer above M7, so the chip can join the block's supplies
+only at its edges. The M7 straps run from the die's south edge to its north
+edge, and the M6 straps on to its east edge, and to its west edge above the
+field of signal pins there. Each strap end, from the die edge to the core
+edge, is a supply pin: 88 on M7 and 24 on M6 for ``VDD``, 88 on M7 and
+25 on M6 for ``VSS``. Sign-off feeds each supply at these pins alone
+(``signoff/vieques_iommu_sources.toml``).
+
+The block draws about 268 mW at TT on the sustained workload, with the
+specified macro powers (2.0 mW per 256x64, 1.4 per 128x64, 1.1 per 256x32),
+or 0.38 A on each rail at 0.7 V. Fed from the edges, that current crosses
+half the die's height on the vertical straps. M5 and M7 have sheets of 0.46
+and 0.40 ohm, so a strap pair at the old M7 pitch of 16.2 um gives each rail
+an effective sheet of 5.5 ohm across the block, and the drop in the middle
+of a die fed along its long edges is ``I R H / 8 W``, about 130 mV before the
+rails' own drop. Run r17 measured the drop of four grids fed at their edges:
 
 .. list-table::
    :header-rows: 1
 
-   * - M5 pitch (um)
-     - M6 pitch (um)
-     - M7 pitch (um)
+   * - M7 pitch (um)
+     - pins
      - worst VDD drop
      - worst VSS drop
-   * - 10.8
-     - 10.8
-     - 32.4
-     - 4.3%
-     - 4.6%
-   * - 5.4
-     - 10.8
-     - 16.2
-     - 2.4% to 3.6%
-     - 1.8% to 4.1%
-   * - 2.7
-     - 10.8
-     - 16.2
-     - 1.1% to 2.0%
-     - 1.2% to 1.6%
+   * - 16.2
+     - M7, north and south
+     - 24.9%
+     - 21.2%
+   * - 16.2
+     - M7, north and south, and M6, east and west
+     - 20.1%
+     - 17.2%
+   * - 8.1
+     - M7, north and south
+     - 15.6%
+     - 13.9%
+   * - 8.1
+     - M7, north and south, and M6, east and west
+     - 14.5%
+     - 12.8%
 
-The ranges come from moving the straps against the same placement, since the
-worst points sit at the clock buffers. The grid in use is the last row. It
-keeps the drop under two thirds of the 3% limit, which leaves room for the
-activity of the real workload and for the lower supply at SS. The figures rest
-on typical-only SRAM views and an assumed activity, so they are estimates.
-Sign-off then measured the drop at the workload's own activity (268 mW at TT,
-with the specified macro powers added): 1.96% on VDD, worst at a level-6
-macro of lane 1, and 1.88% on VSS, worst at the fault buffer (runs r3 to
-r6; the r5 layout gave the same figures).
+The grid in use is the last row, which misses the 3% limit by a factor of
+about five. No grid on M1 to M7 meets it when fed at the edges. Even with
+all of M3, M5 and M7 given to the two supplies and no signal on them, the
+straps alone would drop about 1.1% across the block, and the rails between
+the straps another 1.9% (the drop of this grid when it was fed along every
+M7 strap, runs r3 to r6), which leaves nothing for the chip. Meeting the
+limit needs feed points inside the block, from a layer above M7. The miss is
+listed in ``signoff/pending``, and the README's table of targets gives the
+figure of the release run.
 
 Clock tree
 ----------
@@ -407,7 +416,7 @@ check fails or cannot run.
    * - pins
      - south edge ``req_``, ``rsp_`` and ``flt_`` in the interface's order on
        M3 and M5 by turns, west edge ``ahb_``, clocks, resets and ``scan_``,
-       nothing north or east, supply pins on M7
+       nothing north or east, supply pins on M6 and M7
    * - scan
      - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each on one clock,
        none ending on a synchroniser's first stage, every flop a scan flop on
@@ -715,12 +724,16 @@ Power grid
 ~~~~~~~~~~
 
 The grid is the two-lane block's: rails on M1 and M2, 0.12 um M5 straps at
-2.7 um, 0.288 um M6 straps at 10.8 um, 0.544 um M7 straps at 16.2 um with the
-supply pins, and M5 straps at 4.32 um across each macro's M4 supply bars. The
-M6 to M7 vias keep the 78 nm cut pitch. The estimated draw of 165 mW over a
-die of 37,035 um2 is 9% denser than the two-lane block's, whose static drop
-was 1.96% on VDD and 1.88% on VSS, so the derivative's is expected at about
-2.1% to 2.2%.
+2.7 um, 0.288 um M6 straps at 10.8 um, 0.544 um M7 straps at 8.1 um, and M5
+straps at 4.32 um across each macro's M4 supply bars, with the supply pins
+at the strap ends: 66 on M7 for each supply at the north and south edges,
+and 18 for ``VDD`` and 17 for ``VSS`` on M6 at the east edge and at the west
+edge above its signal pins. The M6 to M7 vias keep the 78 nm cut pitch. Fed
+at these pins alone (``signoff/vieques_iommu_lanes1_sources.toml``), the
+drop is lower than the two-lane block's, because the die is 136 um tall
+against 181 um and draws about half the current, but at about 10% on either
+rail (run r17) it misses the 3% limit as well, for the reason given in the
+section "Power grid" above.
 
 Clock tree
 ~~~~~~~~~~

@@ -38,6 +38,7 @@ export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 export PRE_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_placement.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/supply_pins.tcl
 
 # Placement
 # Standard cells fill about 36% of the core outside the macros. At a target
@@ -68,7 +69,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/pre_global_route.tcl
 # A hook that is missing or renamed stops the flow here, instead of leaving
 # the stock step in its place.
 hooks = $(POST_FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(PRE_MACRO_PLACE_TCL) $(MACRO_PLACEMENT_TCL) \
-  $(PDN_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRE_GLOBAL_ROUTE_TCL)
+  $(PDN_TCL) $(POST_PDN_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRE_GLOBAL_ROUTE_TCL)
 missing_hooks = $(filter-out $(wildcard $(hooks)),$(hooks))
 ifneq ($(missing_hooks),)
 $(error missing hook scripts: $(missing_hooks))

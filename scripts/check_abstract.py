@@ -8,7 +8,8 @@ import sys
 from pathlib import Path
 
 ROUTING = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
-SUPPLY_LAYER = "M7"
+SUPPLY_LAYERS = ("M6", "M7")
+SUPPLY_EDGES = ("north", "south")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 TOLERANCE_UM = 0.002
 
@@ -199,15 +200,25 @@ def main():
         if abs(x - float(row["x_um"])) > TOLERANCE_UM or abs(y - float(row["y_um"])) > TOLERANCE_UM:
             problems.append(f"pin {name} is at ({x:.3f}, {y:.3f}), the pin order gives ({row['x_um']}, {row['y_um']})")
 
-    # Supply pins on the top straps
+    # Supply pins at the strap ends
+    # The chip has no layer above M7 and may not enter the obstruction, so it
+    # can join a supply shape only where that shape meets the outline.
     for name, use in SUPPLIES.items():
         pin = pins.get(name)
         if pin is None or pin["use"] != use:
             problems.append(f"no {use.lower()} pin {name}")
             continue
         layers = sorted({shape[0] for shape in pin["shapes"]})
-        if layers != [SUPPLY_LAYER]:
-            problems.append(f"supply pin {name} is on {', '.join(layers) or 'no layer'}, not {SUPPLY_LAYER} alone")
+        if not layers or not set(layers) <= set(SUPPLY_LAYERS):
+            problems.append(f"supply pin {name} is on {', '.join(layers) or 'no layer'}, not on {' and '.join(SUPPLY_LAYERS)}")
+        inside = [shape for shape in pin["shapes"] if not edges_touched(shape, width, height)]
+        if inside:
+            _, x1, y1, x2, y2 = inside[0]
+            problems.append(f"supply pin {name}: {len(inside)} of {len(pin['shapes'])} shapes meet no edge of the "
+                            f"outline, such as ({x1:g}, {y1:g}) to ({x2:g}, {y2:g}), so a chip on M1 to M7 cannot reach them")
+        for edge in SUPPLY_EDGES:
+            if not any(edge in edges_touched(shape, width, height) for shape in pin["shapes"]):
+                problems.append(f"supply pin {name} has no shape on the {edge} edge")
     for name, pin in sorted(pins.items()):
         if pin["use"] in ("POWER", "GROUND") and name not in SUPPLIES:
             problems.append(f"supply pin {name} is not expected")

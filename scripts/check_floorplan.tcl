@@ -337,7 +337,7 @@ foreach pin $south previous [concat {{}} [lrange $south 0 end-1]] {
   }
 }
 result [expr {![llength $bad]}] layers "south pins on M3 and M5 by turns; [lrange $bad 0 3]"
-result [expr {[dict keys $supply_layers] eq "M7"}] supply "supply pins on [dict keys $supply_layers]"
+result [expr {[lsort [dict keys $supply_layers]] eq {M6 M7}}] supply "supply pins on [dict keys $supply_layers]"
 
 # Scan chains
 # Each scan_in port starts a chain that ends at the scan_out port of the same

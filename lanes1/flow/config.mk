@@ -34,6 +34,7 @@ export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 export PRE_MACRO_PLACE_TCL = $(SHARED_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_placement.tcl
 export PDN_TCL = $(SHARED_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SHARED_DIR)/supply_pins.tcl
 
 # Placement
 # Cells are expected to fill about 39% of the core outside the macros.
@@ -53,7 +54,7 @@ export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SHARED_DIR)/pre_global_route.tcl
 
 hooks = $(POST_FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(PRE_MACRO_PLACE_TCL) $(MACRO_PLACEMENT_TCL) \
-  $(PDN_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRE_GLOBAL_ROUTE_TCL)
+  $(PDN_TCL) $(POST_PDN_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRE_GLOBAL_ROUTE_TCL)
 missing_hooks = $(filter-out $(wildcard $(hooks)),$(hooks))
 ifneq ($(missing_hooks),)
 $(error missing hook scripts: $(missing_hooks))
