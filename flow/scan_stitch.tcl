@@ -178,7 +178,8 @@ dict for {clock members} $flops {
 # Stitch
 # Chain i runs from scan_in[i] to scan_out[i]. A flop with an open output
 # gets a net for it. The buffer or tie cell that drove scan_out goes, with
-# whatever drove it alone.
+# whatever drove it alone. The last flop of a chain may drive logic as well,
+# so scan_out gets a buffer of its own beside its pin.
 proc output_net {inst} {
   set pin [$inst findITerm QN]
   if {[$pin getNet] eq "NULL"} {
@@ -223,7 +224,14 @@ foreach entry $chains {
   }
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $head
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_${index}_buffer"]
+  set buffered [odb::dbNet_create $block "scan_out_${index}_buffered"]
+  [$buffer findITerm A] connect $head
+  [$buffer findITerm Y] connect $buffered
+  $scan_out connect $buffered
+  set pin_box [lindex [[lindex [$scan_out getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   remove_unloaded $old
   lappend lengths "$index:$clock:[llength $chain]"
   incr index
