@@ -70,7 +70,9 @@ set_input_delay {*}$bus -max 1250 $ahb_inputs
 set_input_delay {*}$bus -min 0 $ahb_inputs
 set_output_delay {*}$bus -max 1250 $ahb_outputs
 set_output_delay {*}$bus -min 0 $ahb_outputs
-set_input_delay {*}$bus -max [expr {0.4 * $bus_period}] [get_ports hresetn]
+
+# hresetn is the bus's own reset and has the same budget as its inputs.
+set_input_delay {*}$bus -max 1250 [get_ports hresetn]
 set_input_delay {*}$bus -min 0 [get_ports hresetn]
 
 # Scan ports
