@@ -10,6 +10,15 @@ PLATFORM_DIR = $(CURDIR)/$(BUILD)/platform/asap7_7m
 STAMPS = $(BUILD)/stamps
 HANDOFF = $(BUILD)/handoff
 
+# Release 1.5 sources
+# rtl/ and tb/ hold release 1.1's RTL and testbench, frozen, and eco/ the
+# patches of releases 1.2 and 1.3. The sources of both blocks are a copy
+# with those patches and release 1.5's applied in order.
+SRC = $(BUILD)/src
+SOURCE_PATCHES = $(foreach dir,eco/stale_status eco/keep_snapshot patches/release_1_5,$(dir)/rtl.patch $(dir)/tb.patch)
+SYNTH_RTL = $(SRC)/rtl
+EQ_RTL = $(SRC)/rtl
+
 include tools/flow.mk
 
 .PHONY: technology synth floorplan place cts route eco final flow early equivalence bench signoff lanes1-signoff handoff \
@@ -39,14 +48,27 @@ endef
 
 RTL = $(sort $(wildcard rtl/*.sv))
 FUNC_SDC = constraints/vieques_iommu_func.sdc
-FLOOR_HOOKS = $(addprefix flow/,floorplan.tcl pin_order.tcl pins.tcl scan_replace.tcl macro_placement.tcl pdn.tcl)
+FLOOR_HOOKS = $(addprefix flow/,floorplan.tcl pin_order.tcl pins.tcl scan_replace.tcl macro_placement.tcl pdn.tcl supply_pins.tcl)
 
 # Stages
+.PHONY: sources run-sources
+
+sources:
+	$(call stage,sources,,$(RTL) $(wildcard models/*.sv tb/*) $(SOURCE_PATCHES),$(SRC)/tb/runs.txt)
+
+run-sources:
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -r rtl models tb $(SRC)/
+	for patch in $(SOURCE_PATCHES); do patch -s -p1 -d $(SRC) < $$patch; done
+
 technology:
 	$(call stage,technology,,scripts/derive_technology.py,$(PLATFORM_DIR)/manifest.txt)
 
-synth: technology
-	$(call stage,synth,technology,tools/synth.tcl $(FUNC_SDC) $(RTL),$(SYNTH_NETLIST))
+# Synthesis reads only the patched RTL, so a testbench patch leaves the
+# layout alone.
+synth: technology sources
+	$(call stage,synth,technology,tools/synth.tcl $(FUNC_SDC) $(RTL) $(filter %/rtl.patch,$(SOURCE_PATCHES)),$(SYNTH_NETLIST))
 
 floorplan: synth
 	$(call stage,floorplan,synth,flow/config.mk tools/flow.mk $(FLOOR_HOOKS),$(FLOW_RESULTS)/2_floorplan.odb)
@@ -73,136 +95,25 @@ final: eco
 
 flow: final
 
-# Functional ECO
-# Release 1.1's RTL and layout scripts stay as they are, so that the stages
-# above rebuild its routed database. The ECO patches a copy of the RTL and
-# the testbench, synthesizes the patched RTL, turns the netlist difference
-# into database edits and runs its own script on the routed database.
-ECO_NAME = stale_status
-ECO_DIR = eco/$(ECO_NAME)
-ECO_BUILD = $(BUILD)/eco/$(ECO_NAME)
-ECO_SRC = $(ECO_BUILD)/src
-ECO_SYNTH_DIR = $(ECO_BUILD)/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/vieques_iommu.v
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/vieques_iommu/$(ECO_NAME)
-ECO_REPORTS = $(FLOW_WORK)/reports/asap7/vieques_iommu/$(ECO_NAME)
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/vieques_iommu/$(ECO_NAME)
-ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
-ECO_CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-  asap7sc7p5t_28_R_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
-ECO_CELL_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)))
-
-.PHONY: eco-sources eco-synth eco-edits eco-layout eco-bench eco-equivalence run-equivalence run-eco-sources run-eco-synth run-eco-edits run-eco-layout
-
-eco-sources:
-	$(call stage,eco-sources,,$(RTL) $(wildcard models/*.sv tb/*) $(ECO_PATCHES),$(ECO_SRC)/tb/runs.txt)
-
-eco-synth: technology eco-sources
-	$(call stage,eco-synth,eco-sources,tools/synth.tcl $(FUNC_SDC),$(ECO_SYNTH_NETLIST))
-
-eco-edits: final eco-synth
-	$(call stage,eco-edits,eco-synth,scripts/eco_cones.py $(STAMPS)/final.key,$(ECO_BUILD)/edits.tcl)
-
-eco-layout: eco-edits
-	$(call stage,eco-layout,eco-edits,$(ECO_DIR)/eco.tcl,$(ECO_RESULTS)/6_final.gds)
-
-run-eco-sources:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl models tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
-
-run-eco-synth:
-	$(synthesize_eco)
-
-run-eco-edits:
-	python3 scripts/eco_cones.py --before $(SYNTH_NETLIST) --after $(ECO_SYNTH_NETLIST) --database $(FLOW_RESULTS)/6_final.v \
-	  --lef $(ECO_CELL_LEFS) --liberty $(ECO_CELL_LIBS) --prefix $(ECO_NAME)_ --scope u_ahb_slave. \
-	  --tcl $(ECO_BUILD)/edits.tcl --summary $(ECO_BUILD)/edits.txt
-
-run-eco-layout:
-	$(flow_functional_eco)
-
-# The patched testbench on the patched RTL
-eco-bench: eco-sources
-	bash $(ECO_SRC)/tb/run_bench.sh
-
 # Busy with and without the stale count, by a bounded formal comparison
 include tests/busy/busy.mk
 
-# Metal-only ECO
-# keep_snapshot changes release 1.2's routed layout by moving pins of
-# existing cells, on the metal layers alone. Its sources are the frozen RTL
-# and testbench with both ECOs' patches applied in order. Its netlist is
-# synthesized only for sign-off's comparison, since the layout keeps every
-# cell. The script's dry run lists the pins that it would move.
-METAL_NAME = keep_snapshot
-METAL_DIR = eco/$(METAL_NAME)
-METAL_BUILD = $(BUILD)/eco/$(METAL_NAME)
-METAL_SRC = $(METAL_BUILD)/src
-METAL_SYNTH_DIR = $(METAL_BUILD)/synth
-METAL_RESULTS = $(FLOW_WORK)/results/asap7/vieques_iommu/$(METAL_NAME)
-METAL_REPORTS = $(FLOW_WORK)/reports/asap7/vieques_iommu/$(METAL_NAME)
-METAL_LOGS = $(FLOW_WORK)/logs/asap7/vieques_iommu/$(METAL_NAME)
-METAL_PATCHES = $(ECO_PATCHES) $(METAL_DIR)/rtl.patch $(METAL_DIR)/tb.patch
-
-.PHONY: metal-sources metal-synth metal-layout metal-dry-run metal-bench metal-equivalence \
-  run-metal-sources run-metal-synth run-metal-layout run-netlist-equivalence
-
-metal-sources:
-	$(call stage,metal-sources,,$(RTL) $(wildcard models/*.sv tb/*) $(METAL_PATCHES),$(METAL_SRC)/tb/runs.txt)
-
-metal-synth: technology metal-sources
-	$(call stage,metal-synth,metal-sources,tools/synth.tcl $(FUNC_SDC),$(METAL_SYNTH_DIR)/vieques_iommu.v)
-
-metal-layout: eco-layout
-	$(call stage,metal-layout,eco-layout,$(METAL_DIR)/eco.tcl scripts/eco_hold_nets.py,$(METAL_RESULTS)/6_final.gds)
-
-run-metal-sources:
-	$(MAKE) --no-print-directory run-eco-sources ECO_NAME=$(METAL_NAME) ECO_PATCHES="$(METAL_PATCHES)"
-
-run-metal-synth:
-	$(MAKE) --no-print-directory run-eco-synth ECO_NAME=$(METAL_NAME)
-
-run-metal-layout:
-	$(flow_metal_eco)
-
-metal-dry-run: eco-layout
-	$(metal_dry_run)
-
-metal-bench: metal-sources
-	bash $(METAL_SRC)/tb/run_bench.sh
-
-# The metal-only ECO's routed netlist against the RTL with both patches, in
-# two steps: the RTL against its synthesized netlist, and that netlist
-# against the routed one. The routed netlist's snapshot logic is release
-# 1.2's with seven pins moved, far from what synthesis of the patched RTL
-# builds, and the direct proof found no relation between the registers
-# within its hour (run r10).
-metal-equivalence: metal-layout metal-synth
-	$(MAKE) --no-print-directory run-equivalence EQ_DIR=$(METAL_BUILD)/equivalence_synth \
-	  EQ_NETLIST=$(METAL_SYNTH_DIR)/vieques_iommu.v EQ_RTL=$(METAL_SRC)/rtl EQ_STAGES=$(METAL_SYNTH_DIR)/stages
-	$(MAKE) --no-print-directory run-netlist-equivalence EQ_DIR=$(METAL_BUILD)/equivalence \
-	  EQ_GOLDEN=$(METAL_SYNTH_DIR)/vieques_iommu.v EQ_NETLIST=$(METAL_RESULTS)/6_final.v EQ_STAGES=$(METAL_SYNTH_DIR)/stages
-
-run-netlist-equivalence:
-	$(prove_netlists)
-
 # One-lane derivative
-# vieques_iommu_lanes1 is the RTL with both ECOs' patches under a top of its
-# own name whose LANES defaults to 1, since sign-off's bench cannot override
-# a parameter. Its bench top is the one-lane bench top on that module, and
+# vieques_iommu_lanes1 is the release 1.5 RTL under a top of its own name
+# whose LANES defaults to 1, since sign-off's bench cannot override a
+# parameter. Its bench top is the one-lane bench top on that module, and
 # its runs are those of lanes1/design.json.
 LANES1_SRC = $(BUILD)/lanes1/src
 LANES1_CONFIG = signoff/vieques_iommu_lanes1.toml
+LANES1_SOURCES = signoff/vieques_iommu_lanes1_sources.toml
 
 .PHONY: lanes1-sources lanes1-bench lanes1-function run-lanes1-sources
 
-lanes1-sources: metal-sources
-	$(call stage,lanes1-sources,metal-sources,lanes1/sources.py lanes1/design.json lanes1/tb/vq_grant.svh,$(LANES1_SRC)/tb/runs.txt)
+lanes1-sources: sources
+	$(call stage,lanes1-sources,sources,lanes1/sources.py lanes1/design.json lanes1/tb/vq_grant.svh,$(LANES1_SRC)/tb/runs.txt)
 
 run-lanes1-sources:
-	python3 lanes1/sources.py --source $(METAL_SRC) --design lanes1/design.json --out $(LANES1_SRC)
+	python3 lanes1/sources.py --source $(SRC) --design lanes1/design.json --out $(LANES1_SRC)
 
 lanes1-bench: lanes1-sources
 	bash $(LANES1_SRC)/tb/run_bench.sh -j 4
@@ -221,12 +132,13 @@ LANES1_SYNTH_DIR = $(LANES1_BUILD)/synth
 LANES1_VARS = FLOW_DESIGN=$(LANES1) FLOW_CONFIG=lanes1/flow/config.mk SYNTH_DIR=$(LANES1_SYNTH_DIR) \
   SYNTH_RTL=$(LANES1_SRC)/rtl
 LANES1_FLOOR_HOOKS = lanes1/flow/config.mk lanes1/flow/macro_placement.tcl lanes1/flow/pins.tcl lanes1/flow/fastroute.tcl \
-  $(addprefix flow/,floorplan.tcl pin_order.tcl scan_replace.tcl pdn.tcl)
+  $(addprefix flow/,floorplan.tcl pin_order.tcl scan_replace.tcl pdn.tcl supply_pins.tcl)
 
 .PHONY: lanes1-synth lanes1-floorplan lanes1-place lanes1-cts lanes1-route lanes1-eco lanes1-final lanes1-flow lanes1-picture
 
 lanes1-synth: technology lanes1-sources
-	$(call stage,lanes1-synth,lanes1-sources,tools/synth.tcl $(FUNC_SDC),$(LANES1_SYNTH_DIR)/$(LANES1).v)
+	$(call stage,lanes1-synth,technology,tools/synth.tcl $(FUNC_SDC) $(RTL) $(filter %/rtl.patch,$(SOURCE_PATCHES)) \
+	  lanes1/sources.py,$(LANES1_SYNTH_DIR)/$(LANES1).v)
 
 lanes1-floorplan: lanes1-synth
 	$(call stage,lanes1-floorplan,lanes1-synth,tools/flow.mk $(LANES1_FLOOR_HOOKS),$(LANES1_RESULTS)/2_floorplan.odb)
@@ -279,6 +191,7 @@ LANES1_CHECKS = $(LANES1_BUILD)/checks
 
 lanes1-checks: lanes1-final
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(LANES1_VARS) CHECKS=$(LANES1_CHECKS) XCHECK_SOURCES=$(LANES1_SRC) \
+	  SOURCES_FILE=$(LANES1_SOURCES) \
 	  XCHECK_BUILD=$(LANES1_CHECKS)/xcheck
 
 lanes1-equivalence: lanes1-final
@@ -318,23 +231,18 @@ early: place
 equivalence: synth
 	$(prove_equivalence)
 
-# The ECO's routed netlist against the patched RTL
-eco-equivalence: eco-layout
-	$(MAKE) --no-print-directory run-equivalence EQ_DIR=$(ECO_BUILD)/equivalence EQ_NETLIST=$(ECO_RESULTS)/6_final.v \
-	  EQ_RTL=$(ECO_SRC)/rtl EQ_STAGES=$(ECO_SYNTH_DIR)/stages
-
 run-equivalence:
 	$(prove_equivalence)
 
-bench:
-	bash tb/run_bench.sh
+bench: sources
+	bash $(SRC)/tb/run_bench.sh
 
-lanes1:
-	bash tb/run_bench.sh --lanes1
+lanes1: sources
+	bash $(SRC)/tb/run_bench.sh --lanes1
 
 # Directed runs of the fault router alone, listed in tests/cases/router.txt
-test-router:
-	bash tools/run_router_bench.sh -j 4
+test-router: sources
+	bash tools/run_router_bench.sh -j 4 --sources $(SRC)
 
 xcheck:
 	$(run_xcheck)
@@ -352,19 +260,19 @@ CHECKS = $(BUILD)/checks
 
 # Each check reads the layout as it was built and never starts the flow, so
 # that a planted fault is judged as it stands. checks runs every one of them
-# after the flow, and fails if any failed. LAYOUT_RESULTS picks the layout:
-# the flow's by default, the ECO's in make signoff. LAYOUT_DESIGN and
-# LAYOUT_CONFIG name its top and its flow settings.
+# after the flow, and fails if any failed. LAYOUT_RESULTS picks the layout,
+# the flow's by default. LAYOUT_DESIGN and LAYOUT_CONFIG name its top and
+# its flow settings.
 LAYOUT_RESULTS ?= $(FLOW_RESULTS)
 LAYOUT_DESIGN ?= $(FLOW_DESIGN)
 LAYOUT_CONFIG ?= $(FLOW_CONFIG)
-XCHECK_SOURCES ?= .
+XCHECK_SOURCES ?= $(SRC)
 XCHECK_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
-OWN_CHECKS = check-floorplan check-vt check-layers check-pins check-scan check-xcheck
+OWN_CHECKS = check-floorplan check-vt check-layers check-pins check-scan check-xcheck check-sources
 
 .PHONY: $(OWN_CHECKS) congestion-picture
 
-checks: final
+checks: final sources
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 check-floorplan:
@@ -388,6 +296,30 @@ check-pins:
 check-scan:
 	mkdir -p $(CHECKS)
 	bash tests/scan/run.sh $(LAYOUT_RESULTS)/6_final.v $(CHECKS)/scan $(LAYOUT_DESIGN) | tee $(CHECKS)/scan.log
+
+# Sign-off feeds each supply at the sources that SOURCES_FILE lists, the
+# centre of every supply pin of the routed layout, since the chip joins the
+# block only there. check-sources fails where the list and the layout's pins
+# differ, and supply-sources writes the list again.
+SOURCES_FILE ?= signoff/vieques_iommu_sources.toml
+
+.PHONY: check-sources supply-sources lanes1-supply-sources
+
+check-sources:
+	mkdir -p $(CHECKS)
+	python3 scripts/supply_sources.py $(LAYOUT_RESULTS)/6_final.def --block $(LAYOUT_DESIGN) --out $(CHECKS)/sources.toml
+	if diff -q $(SOURCES_FILE) $(CHECKS)/sources.toml > /dev/null; then \
+	  echo "PASS: $(SOURCES_FILE) lists every supply pin of the layout"; \
+	else \
+	  diff $(SOURCES_FILE) $(CHECKS)/sources.toml | head -10; \
+	  echo "FAIL: $(SOURCES_FILE) differs from the supply pins of $(LAYOUT_RESULTS)/6_final.def"; exit 1; \
+	fi
+
+supply-sources: final
+	python3 scripts/supply_sources.py $(LAYOUT_RESULTS)/6_final.def --block $(LAYOUT_DESIGN) --out $(SOURCES_FILE)
+
+lanes1-supply-sources: lanes1-final
+	$(MAKE) --no-print-directory supply-sources $(LANES1_VARS) SOURCES_FILE=$(LANES1_SOURCES)
 
 check-xcheck:
 	mkdir -p $(CHECKS)
@@ -419,53 +351,39 @@ congestion-picture: final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-# Release 1.1's layout and both ECOs' layouts are signed off, each with its
-# own configuration and folder. The hand-off comes from the metal-only ECO's
-# layout and is built ahead of the runs, since its rebuilt check compares the
-# committed views with it. The own checks and the view checks then run on
-# that layout, and each ECO's routed netlist is proved against its patched
+# Both blocks are signed off, each with its own configuration and folder.
+# The hand-offs are built ahead of the runs, since their rebuilt checks
+# compare the committed views with them. The own checks and the view checks
+# then run on each layout, and each routed netlist is proved against its
 # RTL.
-ECO_CONFIG = signoff/vieques_iommu_$(ECO_NAME).toml
-METAL_CONFIG = signoff/vieques_iommu_$(METAL_NAME).toml
 
 # Sign-off schedule
 # Each run is NAME=CONFIGURATION:JOBS:PEAK_MB, where the peak is the largest
-# resident memory of the run's whole process tree, sampled every 2 s, in the
-# two runs of run r11 with 14 jobs: alone on the built layouts, and in the
-# release run's schedule. Release 1.1's layout peaked at 30,147 and 29,759 MB
-# (19 min), stale_status at 24,116 and 27,377 MB (16 to 18 min) and
-# keep_snapshot at 26,710 and 24,555 MB (34 to 35 min), so a run's peak
-# moves by up to 3.3 GB between runs. In release 1.4's run (r16) they peaked
-# at 30,459, 25,628 and 24,328 MB, and the derivative at 22,041 MB. Each run peaks in its first seven
-# minutes, while the sign-off process itself holds 8 to 10 GB and the
-# routing, timing and bench checks start together, so peaks of runs started
-# together coincide. The one-lane derivative peaked at 22,758 MB alone with
-# 14 jobs (16 min, run r15) and is planned at 26,000 MB to
-# allow for the same spread. Any two side by side would pass 40 GB, the
-# budget that keeps 8 GB of the machine's 48 GB free, so the runs go one
-# after another with 14 jobs each. (Five jobs each, three side by side,
-# reached 48 GB.)
+# resident memory of the run's whole process tree, sampled every 2 s. The
+# two-lane block peaked at 29,759 to 30,459 MB with 14 jobs (runs r11 and
+# r16), so a run's peak moves by up to 3.3 GB between runs, and the one-lane
+# derivative at 22,041 to 22,758 MB (runs r15 and r16). Each run peaks in its
+# first seven minutes, while the sign-off process itself holds 8 to 10 GB and
+# the routing, timing and bench checks start together, so peaks of runs
+# started together coincide. The two side by side would pass 40 GB, the
+# budget that keeps 8 GB of the machine's 48 GB free, so they run one after
+# the other with 14 jobs each.
 # The schedule starts the next run only while the planned peaks of the runs
-# still going plus its own stay within the budget, so a further
-# configuration is one more entry here, and one with a small enough peak
-# runs beside another. A run that fails or is killed fails make signoff.
+# still going plus its own stay within the budget. A run that fails or is
+# killed fails make signoff.
 SIGNOFF_BUDGET_MB = 40000
-SIGNOFF_RUNS = base=signoff/vieques_iommu.toml:14:30500 \
-  $(ECO_NAME)=$(ECO_CONFIG):14:27400 \
-  $(METAL_NAME)=$(METAL_CONFIG):14:26800 \
+SIGNOFF_RUNS = base=signoff/vieques_iommu.toml:14:31000 \
   lanes1=$(LANES1_CONFIG):14:26000
 
-signoff: final eco-layout metal-layout metal-synth lanes1-flow
-	$(MAKE) --no-print-directory eco-except
+signoff: final lanes1-flow
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory lanes1-handoff
 	status=0; \
 	python3 scripts/signoff_schedule.py --budget-mb $(SIGNOFF_BUDGET_MB) --log-dir $(BUILD) \
 	  --memory-csv $(BUILD)/signoff_memory.csv --args="$(SIGNOFF_ARGS)" $(SIGNOFF_RUNS) || status=1; \
-	$(MAKE) --no-print-directory checks LAYOUT_RESULTS=$(METAL_RESULTS) XCHECK_SOURCES=$(METAL_SRC) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	$(MAKE) --no-print-directory metal-equivalence || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory check-busy > $(BUILD)/check_busy.log 2>&1 || { tail -5 $(BUILD)/check_busy.log; status=1; }; \
 	$(MAKE) --no-print-directory lanes1-checks || status=1; \
 	$(MAKE) --no-print-directory lanes1-check-views || status=1; \
@@ -487,11 +405,6 @@ lanes1-signoff: lanes1-flow
 test-schedule:
 	bash tests/schedule/run.sh $(BUILD)/test_schedule
 
-# The frozen check's exceptions name exactly the cells that the ECO removed
-eco-except: eco-layout
-	python3 scripts/eco_except.py $(ECO_CONFIG) --swept $(ECO_REPORTS)/eco_swept.txt \
-	  --added 'u_ahb_slave.status_stale_q*' --check
-
 # Continuous integration
 # The function checks with coverage and mutants, the one-lane design, the
 # flow at full size, early sign-off on the placed design, the layout checks
@@ -501,22 +414,17 @@ eco-except: eco-layout
 # its flow through detailed routing, early sign-off, the overflow check, the
 # own checks and its proof. .ci/run calls the steps one by one and counts
 # them.
-CI_FUNCTION_STEPS = test-function bench lanes1 test-router test-eco-function metal-bench test-schedule lanes1-function
+CI_FUNCTION_STEPS = test-function bench lanes1 test-router test-schedule lanes1-function
 CI_LAYOUT_STEPS = flow test-early test-layout test-overflow checks equivalence \
   lanes1-flow lanes1-early lanes1-overflow lanes1-checks lanes1-equivalence
 TEST_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
-.PHONY: test test-function test-eco-function test-early test-layout test-overflow check-overflow
+.PHONY: test test-function test-early test-layout test-overflow check-overflow
 
 test: $(TEST_STEPS)
 
-test-function:
+test-function: sources
 	signoff run signoff/vieques_iommu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
-
-# The function checks of the last ECO, on the RTL and testbench with both
-# patches. Its testbench holds every run of the first ECO's.
-test-eco-function: metal-sources
-	signoff run $(METAL_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco_function
 
 test-early: place
 	signoff run signoff/vieques_iommu.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
@@ -563,7 +471,7 @@ HANDOFF_TARGET = handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
-HANDOFF_RESULTS = $(METAL_RESULTS)
+HANDOFF_RESULTS = $(FLOW_RESULTS)
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
 VIEWS = $(VIEW_NAME).lef $(VIEW_NAME)_pin_order.csv \
   $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_NAME)_$(mode)_$(corner).lib))
@@ -578,7 +486,7 @@ HANDOFF_FAST_LIBS = $(call handoff_libs,$(FAST_LIBS))
 
 .PHONY: check-views views run-handoff
 
-handoff: metal-layout
+handoff: final
 	$(MAKE) --no-print-directory run-handoff
 
 run-handoff:

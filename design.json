@@ -1,29 +1,29 @@
 {
   "top": "vieques_iommu",
   "files": [
-    "rtl/vq_pkg.sv",
-    "rtl/vieques_iommu.sv",
-    "rtl/vq_ahb_slave.sv",
-    "rtl/vq_clock_gate.sv",
-    "rtl/vq_completion_queue.sv",
-    "rtl/vq_context_stage.sv",
-    "rtl/vq_descriptor_stage.sv",
-    "rtl/vq_fault_record_queue.sv",
-    "rtl/vq_fault_router.sv",
-    "rtl/vq_lane.sv",
-    "rtl/vq_lane_input.sv",
-    "rtl/vq_range_cache.sv",
-    "rtl/vq_record_pipe.sv",
-    "rtl/vq_reset_sync.sv",
-    "rtl/vq_sram_128x64.sv",
-    "rtl/vq_sram_256x32.sv",
-    "rtl/vq_sram_256x64.sv",
-    "rtl/vq_sync.sv",
-    "rtl/vq_token_fifo.sv",
-    "rtl/vq_tree_flop_level.sv",
-    "rtl/vq_tree_sram_level.sv",
-    "rtl/vq_tree_step.sv",
-    "rtl/vq_write_engine.sv"
+    "build/src/rtl/vq_pkg.sv",
+    "build/src/rtl/vieques_iommu.sv",
+    "build/src/rtl/vq_ahb_slave.sv",
+    "build/src/rtl/vq_clock_gate.sv",
+    "build/src/rtl/vq_completion_queue.sv",
+    "build/src/rtl/vq_context_stage.sv",
+    "build/src/rtl/vq_descriptor_stage.sv",
+    "build/src/rtl/vq_fault_record_queue.sv",
+    "build/src/rtl/vq_fault_router.sv",
+    "build/src/rtl/vq_lane.sv",
+    "build/src/rtl/vq_lane_input.sv",
+    "build/src/rtl/vq_range_cache.sv",
+    "build/src/rtl/vq_record_pipe.sv",
+    "build/src/rtl/vq_reset_sync.sv",
+    "build/src/rtl/vq_sram_128x64.sv",
+    "build/src/rtl/vq_sram_256x32.sv",
+    "build/src/rtl/vq_sram_256x64.sv",
+    "build/src/rtl/vq_sync.sv",
+    "build/src/rtl/vq_token_fifo.sv",
+    "build/src/rtl/vq_tree_flop_level.sv",
+    "build/src/rtl/vq_tree_sram_level.sv",
+    "build/src/rtl/vq_tree_step.sv",
+    "build/src/rtl/vq_write_engine.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,9 +53,9 @@
   "bench": {
     "top": "vieques_iommu_tb",
     "files": [
-      "tb/vq_model_pkg.sv",
-      "tb/vq_bench.sv",
-      "tb/vieques_iommu_tb.sv"
+      "build/src/tb/vq_model_pkg.sv",
+      "build/src/tb/vq_bench.sv",
+      "build/src/tb/vieques_iommu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -70,13 +70,13 @@
       "+test=early +seed=7",
       "+test=resets +seed=22 +verilator+rand+reset+2 +verilator+seed+22",
       "+test=ahb +seed=9",
-      "+test=resets +seed=122 +verilator+rand+reset+2 +verilator+seed+122",
-      "+test=resets +seed=11 +verilator+rand+reset+1",
-      "+test=faults +seed=12"
+      "+test=restart +seed=15",
+      "+test=fifo +seed=16",
+      "+test=hstatus +seed=13"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/vq_model_pkg.sv",
+  "model": "build/src/tb/vq_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_128x64",

@@ -69,11 +69,11 @@
       "+test=race +seed=34",
       "+test=faults +seed=35",
       "+test=order +seed=36",
-      "+test=early +seed=37",
+      "+test=restart +seed=43",
       "+test=resets +seed=38 +verilator+rand+reset+2 +verilator+seed+38",
       "+test=ahb +seed=39",
       "+test=hstatus +seed=40",
-      "+test=resets +seed=41 +verilator+rand+reset+1",
+      "+test=fifo +seed=44",
       "+test=grant +seed=42"
     ]
   },

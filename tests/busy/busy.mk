@@ -1,18 +1,18 @@
 # Busy with and without the stale count
-# Include from the Makefile after ECO_SRC is set. The checks read the patched
-# RTL that eco-sources writes. The late-snapshot run puts one more hclk flop
+# Include from the Makefile after SRC is set. The checks read the patched
+# RTL that the sources stage writes. The late-snapshot run puts one more hclk flop
 # in front of the slave's snapshot synchroniser and must end in a
 # counterexample, which shows that the comparison can see a difference.
 BUSY_BUILD = $(BUILD)/busy
 
 .PHONY: check-busy busy-mutant
 
-busy-mutant: eco-sources
+busy-mutant: sources
 	mkdir -p $(BUSY_BUILD)
 	sed -e 's/^module vq_ahb_slave /module vq_ahb_slave_mutant /' \
 	  -e 's/ || (status_stale_d != 3.d0);$$/;/' \
-	  $(ECO_SRC)/rtl/vq_ahb_slave.sv > $(BUSY_BUILD)/vq_ahb_slave_mutant.sv
-	test "$$(diff $(ECO_SRC)/rtl/vq_ahb_slave.sv $(BUSY_BUILD)/vq_ahb_slave_mutant.sv | grep -c '^>')" = 2
+	  $(SRC)/rtl/vq_ahb_slave.sv > $(BUSY_BUILD)/vq_ahb_slave_mutant.sv
+	test "$$(diff $(SRC)/rtl/vq_ahb_slave.sv $(BUSY_BUILD)/vq_ahb_slave_mutant.sv | grep -c '^>')" = 2
 
 check-busy: busy-mutant
 	sby -f -d $(BUSY_BUILD)/bmc tests/busy/busy_stale.sby bmc

@@ -23,8 +23,6 @@ module busy_cut #(
   output logic            ahb_resp,
   output logic [31:0]     ahb_rdata,
 
-  input  logic            lanes_busy,
-  input  logic            cache_busy,
   input  logic [34:0]     read_word,
 
   output logic            fifo_wr_en,
@@ -162,8 +160,6 @@ module busy_cut #(
     .insert_next      (insert_next),
     .lane_tok_valid   (lane_tok_valid),
     .lane_tok         (lane_tok),
-    .lanes_busy       (lanes_busy),
-    .cache_busy       (cache_busy),
     .router_tok_valid (router_tok_valid),
     .router_tok       (router_tok),
     .router_ready     (router_ready),

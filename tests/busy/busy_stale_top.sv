@@ -24,8 +24,6 @@ module busy_stale_top #(
   input  logic [2:0]  ahb_size,
   input  logic [31:0] ahb_wdata,
 
-  input  logic        lanes_busy,
-  input  logic        cache_busy,
   input  logic [34:0] read_word
 );
 
@@ -183,8 +181,6 @@ module busy_stale_top #(
       .ahb_readyout     (readyout[i]),
       .ahb_resp         (resp[i]),
       .ahb_rdata        (rdata[i]),
-      .lanes_busy       (lanes_busy),
-      .cache_busy       (cache_busy),
       .read_word        (read_word),
       .fifo_wr_en       (fifo_wr_en[i]),
       .fifo_rd_valid    (fifo_rd_valid[i]),

@@ -28,6 +28,13 @@ module vq_fault_router_tb;
   // With a snapshot pending, the acknowledge passes the router's two-flop
   // synchroniser before the next snapshot may be taken.
   localparam int BUSY_AFTER_ACK = 4;
+  // A configure that finds a record on the fault write channel is held until
+  // that record's handshake at edge h, so its two word writes fall in cycles
+  // h+1 and h+2 at the earliest and busy must be low from cycle h+3. The
+  // token is already in its register by then, so no cycle is added for it.
+  localparam int BUSY_AFTER_HANDSHAKE = 3;
+  // Cycles for which a held configure is watched with flt_ready low
+  localparam int HOLD_CYCLES = 30;
 
   // Ports
   logic clk = 1'b0;
@@ -277,6 +284,7 @@ module vq_fault_router_tb;
   int flip_edge = -1;
   logic [34:0] flip_data;
   bit status_open = 0;
+  int configure_accept = -1;
 
   bit was_reset = 1;
   logic prev_flt_valid = 0;
@@ -306,6 +314,7 @@ module vq_fault_router_tb;
       last_lane = -1;
       channel_first = -1;
       status_open = 0;
+      configure_accept = -1;
     end else begin
       if ($isunknown({rec_ready, tok_ready, busy, flt_valid, snap_toggle}))
         fail("control output unknown");
@@ -337,6 +346,12 @@ module vq_fault_router_tb;
         if ($isunknown(flt_data)) fail("flt_data unknown while valid");
         if (flt_data[191:173] != 0) fail("reserved record bits set on the channel");
         if (channel_first < 0) channel_first = cycle;
+        // A record already on the channel, or put there at the accepting
+        // edge, holds an open configure, so busy must stay high until it has
+        // gone.
+        if (configure_accept >= 0 && !busy && channel_first <= configure_accept + 1)
+          fail($sformatf("busy low with a configure accepted in cycle %0d and a record on the channel since %0d",
+            configure_accept, channel_first));
         if (flt_ready) begin
           write_t item;
           item.first = channel_first;
@@ -366,10 +381,12 @@ module vq_fault_router_tb;
       if (status_open && !busy) fail("busy low while a status token waits for its snapshot");
 
       // tokens
+      if (configure_accept >= 0 && !busy) configure_accept = -1;
       if (tok_valid && tok_ready) begin
         accept_count++;
         accept_cycle = cycle;
         if (tok.kind == TOK_QUEUE_STATUS) status_open = 1;
+        if (tok.kind == TOK_QUEUE_CONFIG) configure_accept = cycle;
       end
       was_reset = 0;
     end
@@ -806,15 +823,34 @@ module vq_fault_router_tb;
     expect_model(4, "follower queue");
   endtask
 
+  // Configure held by a waiting record
+  // Busy stays high and the channel keeps its record. Only the first fault of
+  // each hold is reported, to keep the log readable.
+  bit held_reported;
+
+  function automatic void check_held(input string label, input logic [191:0] data);
+    if (held_reported) return;
+    if (busy !== 1'b1) fail($sformatf("%s: busy low in cycle %0d while a record holds the configure", label, cycle));
+    else if (flt_valid !== 1'b1 || flt_data !== data)
+      fail($sformatf("%s: channel changed in cycle %0d while the configure is held", label, cycle));
+    else return;
+    held_reported = 1;
+  endfunction
+
   // Token while a record waits on the channel
   // The interface's example: queue 5 at 0x4000_0000, size 4, tail 3, and a
   // record waiting at 0x4000_0030 with phase 1, then queue 5 at
   // 0x1_2345_6780. The handshake comes wait_cycles after the token is
-  // presented. A follower record behind it must see the new words.
+  // presented. A configure is held until that handshake and applied after
+  // it, so the record advances the old queue and the configure then clears
+  // it. A head update is applied at once. A follower record behind the
+  // waiting one must see the new words.
   task automatic live_case(input bit head_update, input bit follower, input int wait_cycles);
     int queue = 5;
     logic [127:0] first, second, later;
     logic [127:0] new_words = words(64'h1_2345_6780, 4, 0);
+    logic [191:0] waiting_data;
+    int handshake;
     write_t item;
     string label = $sformatf("%s, follower %0d, handshake %0d after", head_update ? "head update" : "configure",
       follower, wait_cycles);
@@ -825,18 +861,33 @@ module vq_fault_router_tb;
     if (follower) second = push_record(1 - first_lane(), queue);
     wait_valid();
     tick(3);
+    waiting_data = flt_data;
+    held_reported = 0;
     fork
       run_token(head_update ? TOK_QUEUE_HEAD : TOK_QUEUE_CONFIG, queue, new_words);
       begin
-        tick(wait_cycles);
+        for (int index = 0; index < wait_cycles; index++) begin
+          @(negedge clk);
+          if (index > 0 && !head_update) check_held(label, waiting_data);
+          tick();
+        end
         flt_ready = 1'b1;
+        @(negedge clk);
+        if (wait_cycles > 0 && !head_update) check_held(label, waiting_data);
       end
     join
     next_write(item);
+    handshake = item.cycle;
     expect_write(item, first, 64'h4000_0030, 1, {label, ", waiting record"});
     if (head_update) begin
+      if (token_busy_last >= token_present + BUSY_WORDS)
+        fail($sformatf("%s: presented %0d, busy until %0d, bound %0d", label, token_present, token_busy_last,
+          token_present + BUSY_WORDS - 1));
       model[queue] = with_words(advanced(model[queue]), new_words);
     end else begin
+      if (token_busy_last < handshake || token_busy_last >= handshake + BUSY_AFTER_HANDSHAKE)
+        fail($sformatf("%s: presented %0d, handshake %0d, busy until %0d, expected %0d to %0d", label,
+          token_present, handshake, token_busy_last, handshake, handshake + BUSY_AFTER_HANDSHAKE - 1));
       model[queue] = configured_with(advanced(model[queue]), new_words);
     end
     if (follower) begin
@@ -873,6 +924,10 @@ module vq_fault_router_tb;
   // decided a cycle earlier, and two earlier if a configure is to clear its
   // count. A record decided in the configure's first write cycle, or in the
   // cycle before it, is counted after the configure.
+  // A configure is also applied only once the channel is empty, so a record
+  // sent with the old words must have had its handshake before the first
+  // write. With flt_ready high it is then on the channel no later than the
+  // last busy cycle less two.
   string check_outcomes;
 
   task automatic check_case(input int variant, input int offset);
@@ -962,7 +1017,8 @@ module vq_fault_router_tb;
     if (sent) begin
       logic [191:0] seen = write_log[0].data;
       seen[191:64] = seen[191:64] ^ record;
-      if (before_send && seen === before_data && first <= busy_end - 1 && word === word_of(before_state))
+      if (before_send && seen === before_data && first <= busy_end - (kind == TOK_QUEUE_CONFIG ? 2 : 1) &&
+          word === word_of(before_state))
         matched = "B";
       if (after_send && seen === after_data && first >= accepted + 1 && !early && word === word_of(after_state))
         matched = "A";
@@ -1116,8 +1172,8 @@ module vq_fault_router_tb;
   // Busy after each queue token kind
   int busy_worst [3];
 
-  task automatic busy_round(input string label);
-    for (int kind_index = 0; kind_index < 3; kind_index++) begin
+  task automatic busy_round(input string label, input int first_kind = 0);
+    for (int kind_index = first_kind; kind_index < 3; kind_index++) begin
       for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
         logic [3:0] kind = kind_index == 0 ? TOK_QUEUE_CONFIG : kind_index == 1 ? TOK_QUEUE_HEAD : TOK_QUEUE_STATUS;
         int queue = 20 + repeat_index;
@@ -1149,6 +1205,79 @@ module vq_fault_router_tb;
     end
   endtask
 
+  // Configure held by a record of queue owner on the channel
+  // Lane drops for the configured queue during the hold are counted in its
+  // old state and must be cleared when the configure is applied. Its two
+  // follower records can only be checked after that, so they go to entries 0
+  // and 1 of the new ring.
+  int held_worst = 0;
+
+  task automatic held_configure(input int queue, input int owner);
+    logic [127:0] payload = words(64'h0000_0510_0000_0000 + 64'(queue * 4096), 3, 4);
+    logic [127:0] waiting;
+    logic [127:0] followers [2];
+    logic [191:0] waiting_data;
+    int handshake;
+    write_t item;
+    string label = $sformatf("configure of queue %0d held by a record of queue %0d", queue, owner);
+
+    settle();
+    if (write_log.size() != 0) fail($sformatf("%s: %0d writes left from before", label, write_log.size()));
+    flt_ready = 1'b0;
+    waiting = push_record(0, owner);
+    wait_valid();
+    waiting_data = flt_data;
+    followers[0] = push_record(0, queue);
+    followers[1] = push_record(0, queue);
+    while (lane_fifo[0].size() + lane_fifo[1].size() > 0) tick();
+    tick(4);
+
+    // hold, then one handshake
+    held_reported = 0;
+    fork
+      run_token(TOK_QUEUE_CONFIG, queue, payload);
+      begin
+        for (int index = 0; index < HOLD_CYCLES; index++) begin
+          if (index < HOLD_CYCLES - 4) pulse_drop(1, queue);
+          @(negedge clk);
+          if (index > 0) check_held(label, waiting_data);
+          tick();
+        end
+        flt_ready = 1'b1;
+        handshake = cycle;
+        @(negedge clk);
+        check_held(label, waiting_data);
+        tick();
+        flt_ready = 1'b0;
+      end
+    join
+    if (token_busy_last >= handshake + BUSY_AFTER_HANDSHAKE)
+      fail($sformatf("%s: handshake %0d, busy until %0d, bound %0d", label, handshake, token_busy_last,
+        handshake + BUSY_AFTER_HANDSHAKE - 1));
+    if (token_busy_last - handshake > held_worst) held_worst = token_busy_last - handshake;
+
+    // waiting record, then the fresh queue
+    next_write(item);
+    if (item.cycle != handshake) fail($sformatf("%s: handshake at %0d, expected %0d", label, item.cycle, handshake));
+    expect_write(item, waiting, entry_of(model[owner]), model[owner].phase, {label, ", waiting record"});
+    model[owner] = advanced(model[owner]);
+    model[queue] = configured_with(model[queue], payload);
+    expect_model(queue, {label, ", applied"});
+
+    // followers
+    flt_ready = 1'b1;
+    foreach (followers[index]) begin
+      next_write(item);
+      expect_write(item, followers[index], entry_of(model[queue]), model[queue].phase,
+        $sformatf("%s, follower %0d", label, index));
+      model[queue] = advanced(model[queue]);
+    end
+    settle();
+    if (write_log.size() != 0) fail($sformatf("%s: %0d more writes", label, write_log.size()));
+    expect_model(queue, {label, ", after its followers"});
+    if (owner != queue) expect_model(owner, {label, ", owner"});
+  endtask
+
   task automatic test_busy();
     int ack_seen, first_flip;
     int chosen_delay = ack_delay;
@@ -1156,11 +1285,14 @@ module vq_fault_router_tb;
     configure(1, 64'h0000_0400_0000_0000, 10, 0);
     busy_round("idle");
 
+    for (int index = 0; index < 3; index++) held_configure(20 + index, index == 0 ? 20 : 1);
+
+    // head updates and status tokens with records waiting
     flt_ready = 1'b0;
     repeat (3) void'(push_record(0, 1));
     wait_valid();
     tick(4);
-    busy_round("records waiting");
+    busy_round("records waiting", 1);
     settle();
     drain_writes(1, "records waiting");
 
@@ -1177,6 +1309,8 @@ module vq_fault_router_tb;
     drain_writes(1, "records streaming");
     $display("busy cycles from presentation: configure %0d, head update %0d, status %0d (bounds %0d, %0d, %0d)",
       busy_worst[0], busy_worst[1], busy_worst[2], BUSY_WORDS, BUSY_WORDS, BUSY_STATUS);
+    $display("busy cycles after the handshake that frees a held configure: %0d (bound %0d)", held_worst,
+      BUSY_AFTER_HANDSHAKE - 1);
 
     // slow acknowledge
     ack_delay = 40;
