@@ -695,19 +695,69 @@ module vq_fault_router_tb;
     expect_model(1, "holder queue");
   endtask
 
+  // Drops around a configure
+  // A configure clears its queue's overflow flag and drop count in the cycle
+  // in which the router takes the token, and every drop after that counts,
+  // also while the token waits for the channel. A drop pulsed in cycle d is
+  // registered in cycle d+1, so the drops pulsed from the accepting cycle on
+  // are counted and those from two cycles before it are cleared. The one
+  // pulsed in the cycle before is registered together with the clear and may
+  // fall on either side. The tally of that boundary shows which side the
+  // router takes.
+  int drop_cycles [$];
+  int drop_counts [$];
+  int boundary_before = 0;
+  int boundary_after = 0;
+
+  function automatic void pulse_drops(input int queue, input bit both);
+    pulse_drop(1, queue);
+    if (both) pulse_drop(0, queue);
+    drop_cycles.push_back(cycle);
+    drop_counts.push_back(both ? 2 : 1);
+  endfunction
+
+  task automatic expect_cleared_at_take(input int queue, input logic [127:0] payload, input int accepted,
+                                        input string label);
+    logic [34:0] word;
+    queue_t states [2];
+    bit boundary = 0;
+    string allowed = "";
+    snapshot(queue, word);
+    foreach (states[side]) begin
+      states[side] = configured_with(model[queue], payload);
+      foreach (drop_cycles[index]) begin
+        if (drop_cycles[index] >= accepted - side) states[side] = dropped(states[side], drop_counts[index]);
+        if (drop_cycles[index] == accepted - 1) boundary = 1;
+      end
+      allowed = {allowed, " ", $sformatf("%0d", states[side].drops)};
+    end
+    if (word === word_of(states[0])) begin
+      model[queue] = states[0];
+      if (boundary) boundary_before++;
+    end else if (word === word_of(states[1])) begin
+      model[queue] = states[1];
+      if (boundary) boundary_after++;
+    end else begin
+      fail($sformatf("%s: drops pulsed from %0d to %0d, token accepted %0d: reads %s, allowed counts%s", label,
+        drop_cycles.size() > 0 ? drop_cycles[0] : -1, drop_cycles.size() > 0 ? drop_cycles[$] : -1, accepted,
+        describe(word), allowed));
+      model[queue] = configured_with(model[queue], payload);
+      model[queue].drops = word[34:19];
+      model[queue].overflow = word[17];
+    end
+    drop_cycles.delete();
+    drop_counts.delete();
+  endtask
+
+  function automatic void report_boundary(input string label);
+    $display("%s: a drop registered in the accepting cycle was cleared %0d times and counted %0d times", label,
+      boundary_before, boundary_after);
+  endfunction
+
   // Drops racing a configure
-  // A configure applied in cycle k loads the count with the events registered
-  // in that cycle, which are those of cycle k-1. We see only that k lies
-  // between the accepting edge and the last busy cycle, so every count that
-  // some k of that window gives is accepted.
   task automatic race_case(input int delta, input int pattern);
     int queue = 11;
-    int event_cycle [$];
-    int event_count [$];
-    logic [34:0] word;
-    bit matched = 0;
-    string allowed = "";
-    int accepted, busy_end;
+    logic [127:0] payload = words(64'h3000_0000, 4, 0);
     configure(queue, 64'h2000_0000, 4, 0);
     repeat (8) begin
       lane_drop(0, queue);
@@ -716,57 +766,34 @@ module vq_fault_router_tb;
     end
     tick(4);
     expect_model(queue, "before the race");
+    drop_cycles.delete();
+    drop_counts.delete();
     fork
       begin
         tick(6);
-        run_token(TOK_QUEUE_CONFIG, queue, words(64'h3000_0000, 4, 0));
-        accepted = token_accept;
-        busy_end = token_busy_last;
+        run_token(TOK_QUEUE_CONFIG, queue, payload);
       end
       begin
         tick(6 + delta);
         if (pattern == 0) begin
-          pulse_drop(0, queue);
-          event_cycle.push_back(cycle);
-          event_count.push_back(1);
+          pulse_drops(queue, 0);
         end else begin
-          pulse_drop(0, queue);
-          pulse_drop(1, queue);
-          event_cycle.push_back(cycle);
-          event_count.push_back(2);
+          pulse_drops(queue, 1);
           tick();
-          pulse_drop(0, queue);
-          event_cycle.push_back(cycle);
-          event_count.push_back(1);
+          pulse_drops(queue, 0);
         end
         tick();
       end
     join
     tick(4);
-    snapshot(queue, word);
-    for (int apply = accepted; apply <= busy_end; apply++) begin
-      queue_t state = configured_with(model[queue], words(64'h3000_0000, 4, 0));
-      for (int index = 0; index < event_cycle.size(); index++)
-        if (event_cycle[index] >= apply - 1) state = dropped(state, event_count[index]);
-      allowed = {allowed, " ", $sformatf("%0d", state.drops)};
-      if (word === word_of(state)) begin
-        matched = 1;
-        model[queue] = state;
-      end
-    end
-    if (!matched) begin
-      fail($sformatf("race %0d/%0d: drops at %0d, token accepted %0d, busy to %0d: reads %s, allowed counts%s",
-        delta, pattern, event_cycle[0], accepted, busy_end, describe(word), allowed));
-      model[queue] = configured_with(model[queue], words(64'h3000_0000, 4, 0));
-      model[queue].drops = word[34:19];
-      model[queue].overflow = word[17];
-    end
+    expect_cleared_at_take(queue, payload, token_accept, $sformatf("race %0d/%0d", delta, pattern));
   endtask
 
   task automatic test_race();
     reset_router();
     for (int delta = -5; delta <= 5; delta++)
       for (int pattern = 0; pattern < 2; pattern++) race_case(delta, pattern);
+    report_boundary("race");
   endtask
 
   // Full queue while flt_ready is low
@@ -920,10 +947,13 @@ module vq_fault_router_tb;
   // either wholly before the token or wholly after it.
   // The token's two word writes lie in its busy window, so the first comes
   // no later than the last busy cycle less one. A record sent with the old
-  // words must be on the channel by then. One dropped with them must be
-  // decided a cycle earlier, and two earlier if a configure is to clear its
-  // count. A record decided in the configure's first write cycle, or in the
-  // cycle before it, is counted after the configure.
+  // words must be on the channel by then, and one dropped with them must be
+  // decided a cycle earlier.
+  // A configure clears the count in the cycle in which the router takes it,
+  // so a drop decided two cycles or more before the accepting cycle is
+  // cleared, one decided in the cycle before may fall on either side, and a
+  // later one is counted after the configure. A record is decided in the
+  // cycle after it is taken at the earliest.
   // A configure is also applied only once the channel is empty, so a record
   // sent with the old words must have had its handshake before the first
   // write. With flt_ready high it is then on the channel no later than the
@@ -1023,7 +1053,8 @@ module vq_fault_router_tb;
       if (after_send && seen === after_data && first >= accepted + 1 && !early && word === word_of(after_state))
         matched = "A";
     end else begin
-      if (!before_send && arrive + (kind == TOK_QUEUE_CONFIG ? 4 : 3) <= busy_end && word === word_of(before_state))
+      if (!before_send && (kind == TOK_QUEUE_CONFIG ? arrive + 2 <= accepted : arrive + 3 <= busy_end) &&
+          word === word_of(before_state))
         matched = "B";
       if (!before_send && kind == TOK_QUEUE_CONFIG && arrive <= busy_end - 1 && arrive + LOOKUP_MAX >= accepted - 1 &&
           word === word_of(dropped_late)) matched = "b";
@@ -1206,10 +1237,11 @@ module vq_fault_router_tb;
   endtask
 
   // Configure held by a record of queue owner on the channel
-  // Lane drops for the configured queue during the hold are counted in its
-  // old state and must be cleared when the configure is applied. Its two
-  // follower records can only be checked after that, so they go to entries 0
-  // and 1 of the new ring.
+  // Lane drops of the configured queue start a few cycles before the token
+  // and go on through the hold. Those before the router takes the token are
+  // cleared and the later ones must still count once the configure is
+  // applied. Its two follower records can only be checked after that, so they
+  // go to entries 0 and 1 of the new ring.
   int held_worst = 0;
 
   task automatic held_configure(input int queue, input int owner);
@@ -1217,7 +1249,8 @@ module vq_fault_router_tb;
     logic [127:0] waiting;
     logic [127:0] followers [2];
     logic [191:0] waiting_data;
-    int handshake;
+    int handshake, accepted;
+    int lead = $urandom_range(2, 6);
     write_t item;
     string label = $sformatf("configure of queue %0d held by a record of queue %0d", queue, owner);
 
@@ -1232,15 +1265,21 @@ module vq_fault_router_tb;
     while (lane_fifo[0].size() + lane_fifo[1].size() > 0) tick();
     tick(4);
 
-    // hold, then one handshake
+    // drops from before the token, the hold, then one handshake
     held_reported = 0;
+    drop_cycles.delete();
+    drop_counts.delete();
     fork
-      run_token(TOK_QUEUE_CONFIG, queue, payload);
       begin
-        for (int index = 0; index < HOLD_CYCLES; index++) begin
-          if (index < HOLD_CYCLES - 4) pulse_drop(1, queue);
+        tick(lead);
+        run_token(TOK_QUEUE_CONFIG, queue, payload);
+        accepted = token_accept;
+      end
+      begin
+        for (int index = 0; index < lead + HOLD_CYCLES; index++) begin
+          if (index < lead + HOLD_CYCLES - 4) pulse_drops(queue, index % 3 == 0);
           @(negedge clk);
-          if (index > 0) check_held(label, waiting_data);
+          if (index > lead) check_held(label, waiting_data);
           tick();
         end
         flt_ready = 1'b1;
@@ -1261,8 +1300,7 @@ module vq_fault_router_tb;
     if (item.cycle != handshake) fail($sformatf("%s: handshake at %0d, expected %0d", label, item.cycle, handshake));
     expect_write(item, waiting, entry_of(model[owner]), model[owner].phase, {label, ", waiting record"});
     model[owner] = advanced(model[owner]);
-    model[queue] = configured_with(model[queue], payload);
-    expect_model(queue, {label, ", applied"});
+    expect_cleared_at_take(queue, payload, accepted, {label, ", applied"});
 
     // followers
     flt_ready = 1'b1;
@@ -1311,6 +1349,7 @@ module vq_fault_router_tb;
       busy_worst[0], busy_worst[1], busy_worst[2], BUSY_WORDS, BUSY_WORDS, BUSY_STATUS);
     $display("busy cycles after the handshake that frees a held configure: %0d (bound %0d)", held_worst,
       BUSY_AFTER_HANDSHAKE - 1);
+    report_boundary("held configure");
 
     // slow acknowledge
     ack_delay = 40;
