@@ -678,3 +678,120 @@ out for the review.
 Findings D1 to D4 came later than the review, from the first routed
 layout and the derivative's bench. D3 settles the coverage that L4 and L5
 left open.
+
+Release 1.5
+-----------
+
+The change of release 1.5 (a queue configure that waits for an empty fault
+write channel, the in-order release of token FIFO entries, the supply pins
+at the edges and the static drop fed from there, and the ``hresetn``
+budget) was reviewed from the requirements and the four documents alone, by
+a review that had no part in the change, before its layouts were signed off.
+It worked the restart procedures at both bases, a waiting configure against
+head updates, status tokens, both resets and a full FIFO, the busy bounds,
+the wait-state rule and the drop arithmetic. Nothing was simulated for the
+review. Ten findings followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A head update sent while the guest takes the old entries carries the
+       old words. At a new base it puts the old base back, and the next
+       record lands in the freed ring. At the same base it makes the full
+       queue not full, a record lands in entry 0 before the ring is zeroed,
+       and the guest then waits a lap for it.
+     - serious
+     - The restart procedures send no head update from the configure until
+       the restart ends. The guest takes the old entries without them, and
+       later head updates carry the new words.
+     - none: a rule of the procedure, which ``+test=restart`` follows
+   * - R2
+     - Busy reading 0 says only that a record's handshake has happened. A
+       fabric that posts the write can let a later read of the guest's
+       memory miss it, so the guest zeroes or frees a ring that the record
+       then reaches.
+     - serious
+     - The integration notes require the channel's receiver to raise
+       ``flt_ready`` only once any later read will see the write.
+     - none: a rule for the chip's fabric, outside the block
+   * - R3
+     - Records of the restarted queue dropped while the configure waits
+       (a buffer full behind a long ``flt_ready`` stall) were counted and
+       then cleared when the configure was applied, so ``QDROP`` missed
+       them.
+     - moderate
+     - A configure clears the drop count and the overflow flag when it
+       reaches the router, and every later drop of the queue counts.
+     - ``+test=restart`` (a flood of records while the configure waits, so
+       that some are dropped before it is applied) and the router's own
+       ``busy`` runs (drops on both sides of the cycle in which the router
+       takes the token)
+   * - R4
+     - With ``flt_ready`` held low, busy stays 1 after a configure and the
+       fourth token write behind it holds the AHB-Lite bus, for as long as
+       the stall lasts. Before release 1.5 a full FIFO always drained in a
+       bounded time.
+     - moderate
+     - Kept, because the rule that busy falls only once no record goes to
+       the old ring needs it. The interface and the integration notes state
+       the dependence, and the receiver must never make ``flt_ready`` wait
+       for the AHB-Lite bus.
+     - ``+test=restart`` and the ``faults`` runs (busy stays 1 while a
+       record waits)
+   * - R5
+     - The busy bound on an idle block fails for a configure when a record
+       from an earlier request waits on the channel.
+     - minor
+     - The bound now also asks for an empty fault write channel.
+     - the router's own ``busy`` runs (bounds from presentation and from
+       the handshake)
+   * - R6
+     - "Tokens behind it may still be applied" reads as if a status token
+       or head update passed a waiting configure. The release point of a
+       configure was given two ways, and "every record goes to the new
+       queue" left out drops.
+     - minor
+     - Queue and status tokens wait behind a waiting configure and lane
+       tokens go on. A configure's entry is released once both word writes
+       are done. "Unless it is dropped" is added.
+     - the router's ``busy`` and ``live`` runs
+   * - R7
+     - The wait-state rule said that only ``CTRL`` and ``COMMIT`` take a
+       wait state, while a ``QSEL`` write is held when the FIFO is full.
+     - minor
+     - The rule now adds the FIFO-full wait states of every write that
+       sends a token.
+     - ``+test=fifo``, ``+test=ahb``
+   * - R8
+     - What an ``hclk`` reset does to a write held for room was not said.
+     - minor
+     - A write whose last data-phase cycle ends at the first edge with
+       ``hresetn`` low still sends its token, and one still in its wait
+       states sends none.
+     - none: not tested, read from the slave's RTL
+   * - R9
+     - The floorplan said that no grid on M1 to M7 can meet 3% fed at the
+       edges, but its 1.9% for the rails is the sparse grid's. With dense
+       M3 and M5 that term shrinks, and by the same model about 60% of M7,
+       40% of M5 and 24% of M3 would meet 3%. The derivative's lower drop
+       was put down to its height, which cancels at the same 2:1 shape.
+     - moderate
+     - The floorplan and run r17 now give the track shares that 3% needs,
+       and why such a grid would not route. The derivative's drop is lower
+       because it draws half the current.
+     - run r17 (four grids measured), run r19
+   * - R10
+     - Stale text: a placeholder in the integration notes' power section,
+       supply pins "on the M7 straps" in the hand-off table, the chip's share
+       of the drop in the figures, the specification's power section and
+       the derivative's estimate of 2.1% to 2.2%.
+     - minor
+     - All rewritten for release 1.5.
+     - none

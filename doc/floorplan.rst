@@ -304,14 +304,18 @@ rails' own drop. Run r17 measured the drop of four grids fed at their edges:
      - 12.8%
 
 The grid in use is the last row, which misses the 3% limit by a factor of
-about five. No grid on M1 to M7 meets it when fed at the edges. Even with
-all of M3, M5 and M7 given to the two supplies and no signal on them, the
-straps alone would drop about 1.1% across the block, and the rails between
-the straps another 1.9% (the drop of this grid when it was fed along every
-M7 strap, runs r3 to r6), which leaves nothing for the chip. Meeting the
-limit needs feed points inside the block, from a layer above M7. The miss is
-listed in ``signoff/pending``, and the README's table of targets gives the
-figure of the release run.
+about five. By the same model, 3% needs an effective sheet of about
+0.73 ohm on each rail, or 1.4 S across the block: for example 60% of the
+M7 tracks, 40% of M5 and 24% of M3 given to the supplies, with M5 straps
+dense enough to bring the rails' own drop from 1.9% (this grid's drop when
+it was fed along every M7 strap, runs r3 to r6) down to about 0.5%. To
+leave 1% for the chip it needs about 90%, 70% and 60%. M5 to M7 also carry
+the routes that cross the macro field and the 520 south pins, and the grid
+in use already takes 18% of M7 and 21% of M5, so no such grid would route.
+These shares come from the model, not from a layout. Meeting the limit
+with room to route needs feed points inside the block, from a layer above
+M7. The miss is listed in ``signoff/pending``, and the README's table of
+targets gives the figure of the release run.
 
 Clock tree
 ----------
@@ -730,10 +734,10 @@ at the strap ends: 66 on M7 for each supply at the north and south edges,
 and 18 for ``VDD`` and 17 for ``VSS`` on M6 at the east edge and at the west
 edge above its signal pins. The M6 to M7 vias keep the 78 nm cut pitch. Fed
 at these pins alone (``signoff/vieques_iommu_lanes1_sources.toml``), the
-drop is lower than the two-lane block's, because the die is 136 um tall
-against 181 um and draws about half the current, but at about 10% on either
-rail (run r17) it misses the 3% limit as well, for the reason given in the
-section "Power grid" above.
+drop is lower than the two-lane block's, because the die has the same 2:1
+shape, so that its size drops out of ``I R H / 8 W``, and draws about half
+the current. At about 10% on either rail (run r17) it misses the 3% limit
+as well, for the reason given in the section "Power grid" above.
 
 Clock tree
 ~~~~~~~~~~

@@ -5,8 +5,8 @@ The I/O die places one ``vieques_iommu`` beside each of its four root
 complexes. Each instance is a hard block on M1 to M7 of ASAP7, 361.26 by
 180.63 um, with the root complex's request, response and fault write channels
 on its south edge and the fabric's AHB-Lite port, clocks, resets and scan on
-its west edge. The chip owns every layer from V7 upwards, over the block as
-elsewhere, and joins the block's supplies from M8. The ports and registers
+its west edge. The product has no layer above M7, so the chip routes around
+the block and joins its supplies at its edges. The ports and registers
 are specified in *Vieques-IOMMU interface*, and the design in
 *Vieques-IOMMU specification*. Figures that change from run to run are
 collected under `Figures of runs r10, r9 and r8`_.
@@ -15,11 +15,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final layout into
-``build/handoff``, and ``make signoff`` runs it. From release 1.3 the final
-layout is that of the metal-only ECO ``keep_snapshot`` on release 1.2's
-routed database, which is that of the functional ECO ``stale_status`` on
-release 1.1's. The copies that the chip
-reads are committed under ``views/``.
+``build/handoff``, and ``make signoff`` runs it. From release 1.5 the final
+layout is the flow's own, laid out from the release 1.5 RTL. The copies that
+the chip reads are committed under ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +30,9 @@ reads are committed under ``views/``.
      - the routed block, with shapes on M1 to M7 only
    * - LEF abstract
      -
-     - pins, supply pins on the M7 straps, and an obstruction over the whole
-       outline on M1 to M7
+     - pins, supply pins at the strap ends on the edges (M7 north and south,
+       M6 east and west), and an obstruction over the whole outline on M1
+       to M7
    * - Liberty timing models
      - ``func`` and ``shift``, each at SS and at FF
      - one model per mode and corner, each written in a session with that
@@ -85,14 +84,10 @@ insertion delay is outside the budgets.
      - ``core_clk``
      - 345 ps each way
      - 294.6 ps
-   * - AHB-Lite (``ahb_*``)
+   * - AHB-Lite (``ahb_*`` each way, ``hresetn`` in)
      - ``hclk``
-     - 1.25 ns each way
+     - 1.25 ns
      - 1.145 ns
-   * - ``hresetn``
-     - ``hclk``
-     - 1.0 ns (40% of the period)
-     - 1.395 ns
    * - every port in ``shift`` (10 ns)
      - both
      - 4.0 ns (40% of the period)
@@ -136,24 +131,40 @@ pins.
 Power
 -----
 
-The block's supply pins are its M7 straps, 22 for ``VDD`` and 22 for ``VSS``.
-Each is 0.544 um wide and runs north to south over the core, from 2.151 to
-178.479 um. The ``VSS`` straps are centred at x = 6.16 um plus multiples of
-16.2 um, and each ``VDD`` strap lies 8.1 um east of its ``VSS`` strap. Below
-them the block has its own straps on M5 and M6 and rails on M1 and M2.
+The chip joins the block's supplies at its edges, since the product has no
+layer above M7 and the abstract obstructs M1 to M7 over the whole outline.
+Each supply pin is the end of a strap, from the die edge to the core edge
+(2.16 um), so a chip strap on the same layer and at the same place abuts it
+at the block's outline.
 
-The chip joins these pins from M8, which runs east to west in ASAP7, so its
-straps cross the block's M7 straps at right angles and need no alignment with
-them. V7 cuts at each crossing connect the two. In OpenROAD's grid generator
-this is a macro grid over the block's instances whose only step is the
-connection from M7 to M8. No chip via may land on M7 elsewhere over the
-block, because the block's own M7 signal wires lie under the obstruction.
+.. list-table::
+   :header-rows: 1
 
-The block's static IR drop was measured with ideal supplies on its own M7
-pins. The 3% limit on each rail holds for the path from the chip's bumps to
-the block's cells, so the chip's own drop from its bumps to those pins adds to
-the block's figure and must stay within what is left, as given under
-`Figures of runs r10, r9 and r8`_.
+   * - pins
+     - layer and width
+     - places
+   * - north and south
+     - M7, 0.544 um
+     - 88 ``VDD`` and 88 ``VSS``, one at each end of every M7 strap. The
+       ``VSS`` straps are centred at x = 6.16 um plus multiples of 8.1 um,
+       and each ``VDD`` strap lies 4.05 um east of its ``VSS`` strap.
+   * - east and west
+     - M6, 0.288 um
+     - 24 ``VDD`` and 25 ``VSS``, at the east ends of the M6 straps and at
+       their west ends above the west signal pins. The straps of each
+       supply are 10.8 um apart. The abstract gives each pin's place.
+
+A chip grid on M6 and M7 with the block's pitches and offsets runs straight
+into these pins, and a chip that feeds fewer of them raises the drop.
+
+Sign-off measured the block's static drop with ideal supplies at all of these
+pins and nowhere else: {drop2} (run r19). The 3% limit holds for the path
+from the chip's supplies to the block's cells, so the block alone misses it,
+before any share for the chip's own grid. A grid that met the limit fed at
+the edges would take most of M5 and M7 from the block's signals, as
+*Vieques-IOMMU floorplan*, section "Power grid", works out, so the block
+needs feed points inside its outline, from a layer above M7, to meet it. The
+miss is listed among the open items.
 
 Placement and keep-out
 ----------------------
@@ -162,10 +173,8 @@ The chip places no cell within 2 um of the block's outline, the same row halo
 that the block keeps around its own macros. The block's own cells stay
 2.16 um inside its edge, so cells on either side are at least 4.16 um apart.
 Chip routing stays off M1 to M7 over the outline, which the abstract
-obstructs, and crosses the block on M8 and above. The block's SPEF was
-extracted with nothing above M7, so it misses the coupling from such wires to
-the block's M7 wires. Where the chip routes signals over the block, the
-block's top nets should be extracted again with them at the chip level.
+obstructs, so no chip wire crosses the block. The block's SPEF was extracted
+with nothing above M7 and nothing beside the block.
 
 Resets
 ------
@@ -238,7 +247,9 @@ record.
    clear) where it holds no range. The flop nodes 1 to 31 are cleared to
    invalid by core reset and need a write only where they hold a range.
 5. Zero the memory of each fault queue in use and send its queue configure
-   token (table 4) with head 0.
+   token (table 4) with head 0. Before the enable bit is set no request makes
+   a record, so these queues hold no old record. A queue that is started
+   again later is restarted as `Fault queues`_ describes.
 6. Write ``CTRL`` with the enable bit set and the depth ``D``.
 7. Poll ``STATUS[0]`` until it reads 0. Requests accepted after that see the
    whole load.
@@ -314,7 +325,10 @@ the tail to 0 and the phase to 1, so a guest that zeroed its ring before can
 tell new entries by their phase bit (record bit 108). The software that
 consumes the queue is called the guest below. The record arrives as
 one 16-byte write, so the fabric must write it as one transfer for the phase
-bit to mark a whole entry.
+bit to mark a whole entry. The receiver of the fault write channel raises
+``flt_ready`` for a record only once any later read of the guest's memory
+will see its write, since software learns of a write only from the
+handshake, through busy or the queue's tail.
 
 The guest keeps its own head ``h`` and an expected phase ``p``, which starts
 at 1. The entry at ``h`` is new when its phase bit equals ``p``. The guest
@@ -328,8 +342,34 @@ that queue's values, a head update is one staging write and a commit.
 A record that finds its queue full or not configured is dropped, counted and
 flags an overflow. Software reads these by writing ``QSEL``, polling
 ``STATUS[2]`` and reading ``QSTAT`` and ``QDROP``. Only a queue configure
-token clears the overflow flag and the drop count, and it restarts the ring,
-so the guest zeroes the ring and resets ``h`` and ``p`` with it.
+token clears the overflow flag and the drop count, when it reaches the
+router, and every record of the queue dropped from then on is counted.
+
+A configure token restarts the ring at tail 0 and phase 1. It waits at the
+router while a record is on the fault write channel, and busy reads 1 until
+it has been applied, so once busy reads 0 no record goes to the old entries
+any more. While it waits, busy and any fourth token write behind it wait for
+``flt_ready``. A ring is restarted as follows, and from the configure token
+until the restart ends no head update for the queue is sent, so that the
+old words cannot come back.
+
+- At a new base: zero the new ring, send the configure token with the new
+  base and head 0, and poll ``STATUS[0]`` until it reads 0. The guest then
+  takes the entries of the old ring that are still new, since the record
+  that the token waited for may have landed there, without head updates,
+  and the old ring's memory is then free. The guest starts the new ring at
+  ``h`` = 0 and ``p`` = 1, and its head updates carry the new base.
+- At the same base: send the configure token with head 1, which leaves the
+  queue full, so records that arrive meanwhile are dropped and counted. Poll
+  ``STATUS[0]`` until it reads 0, let the guest take the entries that are
+  still new without head updates, zero the ring, and send a head update
+  token with head 0. The guest starts at ``h`` = 0 and ``p`` = 1, and
+  ``QDROP`` counts every record of the queue dropped since the configure
+  token reached the router.
+
+Zeroing a ring that is still configured, and then sending the configure
+token, is not safe: a record written just before the token is applied lands
+in the zeroed ring with phase 1, and the guest reads it as new.
 
 The router drains at most one written record every three ``core_clk``
 cycles, and one that it drops every two. It waits while ``flt_ready`` is low,
@@ -451,11 +491,13 @@ an older miss of the other slot waits for it. ``INFO[3:0]`` reads 1.
    * - west pins
      - 150, 4.14 to 90 um
      - 150, 3.67 to 68.05 um
-   * - M7 supply straps
-     - 22 ``VDD`` and 22 ``VSS``
-     - 16 ``VDD`` and 17 ``VSS``, ``VSS`` at x = 6.16 um plus multiples of
-       16.2 um, each ``VDD`` 8.1 um east of its ``VSS``, from 2.151 to
-       133.929 um
+   * - supply pins
+     - on M7, 88 ``VDD`` and 88 ``VSS`` at the north and south edges; on
+       M6, 24 ``VDD`` and 25 ``VSS`` at the east and west edges
+     - on M7, 66 ``VDD`` and 66 ``VSS`` at the north and south edges,
+       ``VSS`` at x = 6.16 um plus multiples of 8.1 um and each ``VDD``
+       4.05 um east of its ``VSS``; on M6, 18 ``VDD`` and 17 ``VSS`` at the
+       east and west edges
    * - SRAM macros
      - 43
      - 23

@@ -509,7 +509,9 @@ returns the whole word last written. A write to ``INFO``, ``STATUS``,
 ``QSTAT`` or ``QDROP`` gets ERROR. Writes to ``CTRL`` and ``COMMIT`` that pass
 the size, alignment and ``STATUS[1]`` checks take one wait state before their
 response, because the decision to answer ERROR then depends on the write
-data. Other transfers take none.
+data. Other transfers take none. In addition, a write that sends a token
+(``CTRL``, ``QSEL`` or ``COMMIT``) is held with further wait states while the
+token FIFO is full, as described below.
 
 A ``COMMIT`` with a table other than 1 to 5 or an index out of its range gets
 ERROR and sends nothing. A write to ``CTRL`` with a depth of 0 or above 11
@@ -519,8 +521,11 @@ commit.
 
 Tokens cross to ``core_clk`` through a four-entry asynchronous FIFO. Tokens
 leave the FIFO in the order of their writes, and the fault router applies
-queue and status tokens in that order. When it is full, a write that sends a token is held with wait states
-(``ahb_readyout`` low) until there is room. While the core side is in reset
+queue and status tokens in that order. A token keeps its FIFO entry until its
+table writes are done (a status token until its snapshot is taken). When the
+FIFO is full, a write that sends a token is held with wait states
+(``ahb_readyout`` low) until the oldest entry is released and that release has
+crossed to ``hclk``. While the core side is in reset
 (``STATUS[1]`` low) every write to ``CTRL``, ``QSEL`` or ``COMMIT`` gets ERROR,
 sends nothing and changes no register. Writes to the staging words are always accepted.
 
@@ -550,8 +555,9 @@ still to come has returned, unless a core reset has dropped them since they
 were sent.
 
 Busy is short on an idle block. Take a write that sends one token while the
-FIFO holds no other, no snapshot is pending and no request is in flight, with
-both clocks at their specified rates. Busy then reads 0 in every data phase
+FIFO holds no other, no snapshot is pending, no request is in flight and no
+record is on the fault write channel, with both clocks at their specified
+rates. Busy then reads 0 in every data phase
 from the 10th ``hclk`` cycle after the write's last data-phase cycle for a
 token that enters the lanes, and from the 6th for a queue token or a ``QSEL``
 write. So of the ``STATUS`` reads that software issues back to back behind the
@@ -598,30 +604,38 @@ modulo ``2**64``. A queue is full when ``(tail + 1) mod 2**s`` equals its
 head. ``flt_valid`` stays high, with ``flt_data`` unchanged, until a rising
 edge at which ``flt_ready`` is high. At that edge the tail advances by one,
 modulo ``2**s``, and the phase inverts when the tail wraps to 0. A queue
-configure token sets the configured flag, clears the tail, overflow flag and
-drop count, and sets the phase to 1, so that a guest that zeroes its queue can
-tell new entries by their phase. A head update token changes only the two
-words. Core reset clears every configured flag.
+configure token clears its queue's overflow flag and drop count when it
+reaches the fault router, and when it is applied it sets the configured
+flag, clears the tail and sets the phase to 1, so that a guest that zeroes
+its queue can tell new entries by their phase. A head update token changes
+only the two words. Core reset clears every configured flag.
 
 A record gets its entry address and phase when it is put on the fault write
-channel, and keeps them until its handshake. If a configure token for its
-queue is applied while it waits there, the record is still written as
-presented, to the entry of the old base and tail and with the old phase, and
-it counts as written, not as dropped. Its handshake then leaves the new queue
-alone: the tail stays 0, the phase 1, and the overflow flag and drop count
-keep their values. A head update applied while a record waits does not change
-the record either, and its handshake advances the tail as usual. A record that
-is not yet on the channel when either token is applied is checked against the
-new words, so after a configure it goes to entry 0 of the new queue with phase
-1. A record dropped while a configure token for its queue is being applied may
-be counted before the token, and then cleared, or after it.
+channel, and keeps them until its handshake. A queue configure token is
+applied only while no record is on the channel. When it reaches the fault
+router while a record waits there, it waits for that record's handshake, and
+meanwhile the router puts no other record on the channel. The token counts
+as done, and busy can fall, only once it has been applied. So once busy reads
+0 after a configure, the queue's old entries are written no more, and every
+later record of the queue is checked against the new words and goes to entry
+0 of the new queue with phase 1, unless it is dropped. While the configure
+waits, queue and status tokens behind it wait too, and tokens that enter the
+lanes are applied, but each keeps its FIFO entry until the configure's is
+released. So with ``flt_ready`` held low, busy stays 1 and the fourth token
+write after the configure is held with wait states, both for as long as
+``flt_ready`` stays low. The receiver of the channel must therefore never
+make ``flt_ready`` wait for the AHB-Lite bus. A head update applied while a record waits does not change the record,
+and its handshake advances the tail as usual. Every record of the queue
+dropped after the configure token has reached the router is counted, also
+while the token waits, and one dropped as it arrives may be counted before
+the clear, and then cleared, or after it.
 
 For example, take queue 5 with base ``0x4000_0000``, size 4 and tail 3, and a
 record for it waiting on the channel at ``0x4000_0030`` with phase 1. Software
-configures queue 5 again with base ``0x1_2345_6780``. When ``flt_ready``
-rises, the record is written at ``0x4000_0030`` with phase 1, ``QSTAT`` then
-shows tail 0 and phase 1, and the next record for queue 5 goes to
-``0x1_2345_6780``.
+configures queue 5 again with base ``0x1_2345_6780``. Busy stays 1 until
+``flt_ready`` rises and the record is written at ``0x4000_0030`` with phase 1.
+The configure is applied after that handshake, ``QSTAT`` then shows tail 0 and
+phase 1, and the next record for queue 5 goes to ``0x1_2345_6780``.
 
 A record is dropped when its lane queue is full, when the fault buffer is
 full, or when its guest queue is full or not configured at the moment it is
@@ -659,7 +673,10 @@ so that the core's two-flop reset synchroniser and fan-out tree and the
 stay low for at least 2 ``hclk`` cycles. An ``hclk`` reset
 alone clears the AHB slave, the staging words, ``CTRL``'s read value,
 ``QSEL``, ``QSTAT``, ``QDROP`` and ``STATUS[2]``. Tokens already committed
-stay in the FIFO and are written as usual, and lookups go on. The slave
+stay in the FIFO and are written as usual, and lookups go on. A write whose
+last data-phase cycle ends at the first ``hclk`` rising edge at which
+``hresetn`` is low still sends its token, and one that is still in its wait
+states at that edge sends none. The slave
 accepts a transfer in the first cycle after ``hresetn`` rises.
 
 A status token that entered the FIFO before the reset still takes its
@@ -731,8 +748,8 @@ Cases where requests meet
   rule above. Drops are counted whatever their cause.
 - A queue head update and a record for that queue meet at the fault router,
   where the token is applied first when both arrive in the same cycle.
-- A queue configure token and a record for that queue meet at the fault
-  router too. A record already on the fault write channel is written as
-  presented and leaves the new queue's tail and phase unchanged, and any
-  other record goes to the new queue (see `Fault records`_).
+- A queue configure token and a record meet at the fault router too. The
+  token waits until no record is on the fault write channel, and then every
+  record of its queue that is not yet written goes to the new queue, unless
+  it is dropped (see `Fault records`_).
 - Two AHB masters are not supported. AHB transfers complete in order.

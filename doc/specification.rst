@@ -344,9 +344,19 @@ token enters both lanes in the same cycle and the cache is written at the same
 stage for both, so this holds across the lanes too.
 
 Queue tokens and status tokens go to the fault router and take no request
-slot. The core side counts finished tokens and returns the count to ``hclk``
-in Gray code, and ``STATUS[0]`` (busy) is set while that count trails the
-number of tokens sent. Table space is write-only.
+slot. A token keeps its FIFO entry until it has finished, and the write
+engine releases the entries in FIFO order, one a cycle. A lane token has
+finished at its E14 edge, 14 cycles after it enters the lanes, because the
+lanes never stall and the descriptor write at that edge is the last table
+write of any token. A queue or status token has finished when the router
+lets it go: a head update or a configure once both of its word writes are
+done, and a status token once its snapshot is taken. The router holds one
+token at a time, so while a configure waits for the channel, queue and
+status tokens behind it wait too, and only lane tokens go on. The
+release pointer returns to ``hclk`` in Gray code, the FIFO's write side
+frees the entry when it arrives, and ``STATUS[0]`` (busy) is set while the
+released count trails the number of tokens sent. So a write that finds the
+FIFO full waits for the oldest token alone. Table space is write-only.
 
 Fault routing
 -------------
@@ -418,11 +428,14 @@ most ``2**15`` entries, so its top bit is always 0 and is not stored.
   number of a configure and of an advance with its own, in place of the
   64-bit one-hot register that release 1.0 ran across all queues for a
   configure. Reset comes first, then a configure, then
-  an advance and the drops. A configure is applied in the first of its
-  token's two queue-word writes. It sets the configured flag and the phase
-  to 1, clears the tail, and loads the drop count and overflow flag from the
-  registered events of that cycle alone, so the drops registered in the same
-  cycle count after the configure and the earlier ones are cleared with it.
+  an advance and the drops. In the cycle in which the router takes a
+  configure token, its queue loads the drop count and overflow flag from the
+  registered events of that cycle alone, so the drops registered in that
+  cycle count after the clear and the earlier ones are cleared with it. The
+  configure is applied in the first of its token's two queue-word writes,
+  once the channel is empty. It sets the configured flag and the phase to 1
+  and clears the tail, and wins over the advance of the record that it
+  waited for, while the drops go on counting.
   An advance sets the tail to the sent tail plus one, modulo ``2**s``, and
   inverts the phase if that is 0. In the same cycle the drop count becomes
   the sum of the count and the queue's ``n`` registered events, kept to 17
@@ -445,11 +458,13 @@ read port now serves the snapshot too.
   be sent. A configure is thus never applied between a record's check and
   its send, and a record that is not yet on the channel always sees either
   the old words and state or the new ones.
-- A record on the channel carries a live bit, set when it is sent and cleared
-  by a configure of its queue in any cycle while it waits. Its handshake
-  advances the tail only if the bit is still set, so a record sent before a
-  configure leaves the new queue's tail and phase alone, as the interface
-  requires.
+- A configure writes the queue words only while the channel is empty, and
+  until then the token waits at the router with busy held. The check sends
+  no record meanwhile, because it reads the queue word only on an empty
+  channel, so the record that the configure waits for is the last one
+  written under the old words. The advance of its handshake may be written
+  in the configure's first write cycle, and the configure wins, so the new
+  queue starts at tail 0 and phase 1 as the interface requires.
 
 A snapshot holds the queue word as it stood before the edge at which the
 token is applied. An advance or drop written at that edge is not in it, and a
@@ -688,12 +703,14 @@ port list in *Vieques-IOMMU interface*.
 Power and clock
 ---------------
 
-M1 and M2 carry the rails, M5 and M6 the straps, and M7 the top straps and
-the block's supply pins. Signals share M5 to M7, so the straps take no more
-tracks than the 3% IR-drop limit needs. Each macro gets M5 straps across its
-M4 supply pins. At SS the limit is 18.9 mV a rail. The drop is judged with the
-77.0 mW of the macros (122 mA at 0.63 V) plus the logic at the activity of the
-sustained workload.
+M1 and M2 carry the rails, M5 and M6 the straps, and M7 the top straps. The
+product has no layer above M7, so the supply pins are the straps' ends at
+the block's edges, on M7 to the north and south and on M6 to the east and
+west. Signals share M5 to M7. Each macro gets M5 straps across its M4 supply
+pins. The drop is judged at TT with the 77.0 mW of the macros plus the logic
+at the activity of the sustained workload, fed only at the supply pins. Fed
+from the edges it misses the 3% limit, as *Vieques-IOMMU floorplan*,
+section "Power grid", works out.
 
 ``core_clk`` enters at the west edge and runs east on a trunk with a
 non-default rule along the middle of the die. The macros hang on the same
@@ -733,14 +750,10 @@ the outside delay, the setup uncertainty and those 30 ps.
      - ``core_clk``
      - 345 ps
      - 294.6 ps
-   * - AHB-Lite (``ahb_*``)
+   * - AHB-Lite (``ahb_*`` and ``hresetn``)
      - ``hclk``
      - 1.25 ns
      - 1.145 ns
-   * - ``hresetn``
-     - ``hclk``
-     - 1.0 ns (40%)
-     - 1.395 ns
    * - every port in ``shift``
      - both
      - 4.0 ns (40%)
@@ -1100,10 +1113,9 @@ The derivative draws about 165 mW at TT on the sustained workload, estimated
 from the two-lane block's 268 mW: the macros' specified 40.6 mW (15 banks of
 256x64 at 2.0 mW, six of 128x64 at 1.4 mW, two of 256x32 at 1.1 mW) and the
 two-lane block's 191 mW of logic scaled by the register count (13,334 against
-20,406). Over a die of 37,040 um2 that is 4.5 mW per 1,000 um2, 9% more than
-the two-lane block's 4.1, so the same grid gives an estimated static drop of
-about 2.1% to 2.2% against the 3% limit. Sign-off measures it at the
-workload's own activity.
+20,406). Fed at its edges like the two-lane block, it misses the 3% limit
+for the same reason. Sign-off measures the drop at the workload's own
+activity.
 
 The derivative has 16 scan chains, as the ports require. ``hclk`` keeps one
 chain of about 840 flops, and the other 15 chains share the roughly 12,500

@@ -101,16 +101,16 @@ Why no grid meets 3%
 Fed along its long edges, the die draws 0.38 A on each rail, and the current
 crosses half the die's height on the vertical straps of M5 and M7, whose
 sheets are 0.46 and 0.40 ohm (sign-off's figures). The drop in the middle of
-the die is then ``I R H / 8 W`` for the rail's effective sheet ``R``. Even
-with all of M3, M5 and M7 shared between the two supplies and no signal on
-them, ``R`` would be 0.32 ohm, which gives 7.8 mV (1.1%), and the rails
-between the straps add about 1.9% (the drop of release 1.4's grid fed along
-every strap, runs r3 to r6). The block alone would then stand at 3% before
-any share for the chip. Doubling the M7 straps took a third off the drop, at
-the cost of another 9% of the M7 tracks and 3 ps of the flow's setup slack,
-and the M6 pins took off another tenth. Further straps would take M5 and M7
-from the signals that cross the macro field, for a drop that would still be
-several times the limit.
+the die is then ``I R H / 8 W`` for the rail's effective sheet ``R``: 5.5
+ohm with release 1.4's straps (132 mV), 3.8 ohm with M7 doubled (90 mV). For
+3% the straps may drop about 2.5% if the rails' own drop falls to 0.5%,
+which needs ``R`` of about 0.73 ohm, or 1.4 S a rail: for example 60% of the
+M7 tracks, 40% of M5 and 24% of M3 given to the supplies, and about 90%,
+70% and 60% to leave 1% for the chip. Doubling the M7 straps took a third
+off the drop, at the cost of another 9% of the M7 tracks and 3 ps of the
+flow's setup slack, and the M6 pins took off another tenth. Grids that take
+most of M5 and M7 from the signals that cross the macro field were judged
+unroutable and not tried. The model and its shares are estimates.
 
 Result
 ------
