@@ -311,7 +311,7 @@ check-sources:
 	if diff -q $(SOURCES_FILE) $(CHECKS)/sources.toml > /dev/null; then \
 	  echo "PASS: $(SOURCES_FILE) lists every supply pin of the layout"; \
 	else \
-	  diff $(SOURCES_FILE) $(CHECKS)/sources.toml | head -10; \
+	  diff $(SOURCES_FILE) $(CHECKS)/sources.toml | head -10 || true; \
 	  echo "FAIL: $(SOURCES_FILE) differs from the supply pins of $(LAYOUT_RESULTS)/6_final.def"; exit 1; \
 	fi
 
