@@ -11,11 +11,14 @@ signoff/pending lists it with a count that is not exceeded.
 """
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
 
-KEY = "global_route_overflow"
+# The pending row's key; a block other than the two-lane one names its own
+# in OVERFLOW_KEY, so that one row never covers both.
+KEY = os.environ.get("OVERFLOW_KEY", "global_route_overflow")
 
 
 def fail(message):
