@@ -168,7 +168,7 @@ lanes1-early: lanes1-place
 	signoff run $(LANES1_CONFIG) --early $(LANES1_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/lanes1_early
 
 lanes1-overflow: lanes1-route
-	$(MAKE) --no-print-directory check-overflow $(LANES1_VARS)
+	OVERFLOW_KEY=global_route_overflow_lanes1 $(MAKE) --no-print-directory check-overflow $(LANES1_VARS)
 
 # Pictures of the derivative's routed layout, for its documents
 lanes1-picture: lanes1-final

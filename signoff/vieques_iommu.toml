@@ -48,7 +48,7 @@ needs = ["build/flow/results/asap7/vieques_iommu/base/6_final.v"]
 [[fault]]
 name = "own_xcheck"
 patch = "tests/faults/own_xcheck_reset.patch"
-command = "make check-xcheck XCHECK_NETLIST="
+command = "make sources check-xcheck XCHECK_NETLIST="
 says = "ahb_resp x"
 
 [[fault]]
