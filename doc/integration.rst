@@ -9,7 +9,7 @@ its west edge. The product has no layer above M7, so the chip routes around
 the block and joins its supplies at its edges. The ports and registers
 are specified in *Vieques-IOMMU interface*, and the design in
 *Vieques-IOMMU specification*. Figures that change from run to run are
-collected under `Figures of runs r10, r9 and r8`_.
+collected under `Figures of run r19`_.
 
 Hand-off views
 --------------
@@ -102,9 +102,10 @@ The chip's registers on the far side of each interface must be clocked at
 the block's mean port-register arrival, so the chip's clock tree has to reach
 the block's clock ports earlier than those registers by the block's insertion
 delay. In other words the clock ports are sinks with the insertion delay given
-under `Figures of runs r10, r9 and r8`_, and any skew between the chip's registers and
+under `Figures of run r19`_, and any skew between the chip's registers and
 that mean comes out of the budgets above. Within the block, the port
-registers of each interface stay within 30 ps of their mean.
+registers of each interface stay within 5% of the clock period of their mean
+(34.5 ps for ``core_clk``, 125 ps for ``hclk``).
 
 Each timing model takes the clock at its port with no source latency, and
 every setup, hold and clock-to-output arc counts from that port. The block's
@@ -158,7 +159,8 @@ A chip grid on M6 and M7 with the block's pitches and offsets runs straight
 into these pins, and a chip that feeds fewer of them raises the drop.
 
 Sign-off measured the block's static drop with ideal supplies at all of these
-pins and nowhere else: {drop2} (run r19). The 3% limit holds for the path
+pins and nowhere else: 14.5% on ``VDD`` and 12.8% on ``VSS``, and 9.8% and
+10.7% for the one-lane derivative (run r19). The 3% limit holds for the path
 from the chip's supplies to the block's cells, so the block alone misses it,
 before any share for the chip's own grid. A grid that met the limit fed at
 the edges would take most of M5 and M7 from the block's signals, as
@@ -510,7 +512,7 @@ The pins keep the interface's order and layers, so the groups take only
 107 um of the south edge, under its western part. The budgets under
 `Boundary timing`_ and the SDC are the same. Inside the block the request
 inputs' register is clocked one buffer ahead of the mean arrival, to keep
-hold margin at FF, so at SS it stands 32.5 ps ahead of the mean, within
+hold margin at FF, so at SS it stands 26.1 ps ahead of the mean, within
 the 34.5 ps that sign-off allows port registers. The budgets still count from the mean,
 and the chip sees nothing of this beyond the timing models' arcs.
 
@@ -518,11 +520,7 @@ and the chip sees nothing of this beyond the timing models' arcs.
 ``build/lanes1/handoff``, each file named ``vieques_iommu_lanes1`` with the
 same suffixes as the two-lane block's, and ``make signoff`` runs it. The
 LEF, pin order and timing models are committed under ``views/`` beside the
-two-lane block's. Figures of its layout are those of the release run of
-release 1.4 (run r16): mean ``core_clk`` arrival 346.9 ps at SS, 256.9 ps at
-TT and 206.1 ps at FF, ``hclk`` 154.0, 110.3 and 86.5 ps, static IR drop
-2.58% on ``VDD`` and 2.14% on ``VSS`` with ideal supplies on its M7 pins,
-and 144 mW at TT on the sustained workload, 133 mW of it in the macros.
+two-lane block's. Figures of its layout are under `Figures of run r19`_.
 
 Estimates
 ---------
@@ -535,106 +533,53 @@ it), and the macro share of power and IR drop, which uses the specified
 macro powers of 2.0 mW for each ``fakeram_256x64``, 1.4 mW for each
 ``fakeram7_128x64`` and 1.1 mW for each ``fakeram7_256x32``.
 
-Figures of runs r10, r9 and r8
-------------------------------
+Figures of run r19
+------------------
 
-The figures come from run r10 on the layout of release 1.3, from run r9 on
-the layout of release 1.2, and from the release run r8 of release 1.1, at SS (0.63 V, 100 C), TT and FF, with
-extracted parasitics and 5% OCV. The mean clock arrivals and the spreads are
-those of sign-off's clock check. Release 1.1 changed nothing at the
-boundary. Release 1.2 keeps the pins, the abstract, the pin order and the
-budgets, and changes the registers' behaviour after ``hresetn`` (see
-`Resets`_) and the timing models. In the ``func`` models at SS the AHB-Lite
-inputs need up to 155 ps more setup (``ahb_addr`` up to 0.81 ns against
-0.66 ns, within the 1.25 ns budget), ``hresetn`` up to 194 ps more (0.65 ns),
-and the ``hclk`` minimum period is 1.64 ns against 1.11 ns, because reads of
-``QSTAT`` and ``QDROP`` now pass the select of a fresh snapshot. Most
-``core_clk`` arcs moved by less than 1 ps, but the clock-to-output arcs of
-some outputs rose by up to 13.5 ps (``scan_out[13]``, ``flt_data[13]``,
-``rsp_data[6]``) with no change to their cells or wires. The budgets count
-from the port register whose clock arrival is nearest the mean, and the
-ECO's 0.1 ps changes of coupling on the clock nets moved that choice from
-``g_lane1.u_lane1.u_fault_records.g_entry[2].entry[27]`` to
-``u_lane0.u_context.word[28]``, though the mean stayed at 375.0 ps. Sign-off
-reads the same shift, ``rsp_data[6]`` keeping 179 ps of its budget against
-194 ps in release 1.1.
-
-Release 1.3 keeps the pins, the abstract, the pin order, the budgets and
-every register's behaviour but that of a status snapshot on its way back
-at a core reset (see `Resets`_). Its ECO moves pins of existing cells and
-reroutes four nets, so the views' delay and constraint arcs moved by at
-most 0.5 ps and one output transition (``rsp_data[36]``) by 1.1 ps, from
-coupling alone. The port register nearest the mean clock arrival changed
-again, to ``u_fault_router.g_queue[41].tail_q[7]`` at FF, which moved the
-worst hold end of the block by 0.15 ps.
+The figures come from the release run r19 of release 1.5, at SS (0.63 V,
+100 C), TT and FF, with extracted parasitics and 5% OCV. The mean clock
+arrivals and the spreads are those of sign-off's clock check. Release 1.5
+keeps the signal pins, the pin order and the budgets, except that
+``hresetn`` now has the AHB-Lite budget of 1.25 ns. Its supply pins are the
+strap ends at the edges, its layout is new, and so are the timing models.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - r10 (release 1.3)
-     - r9 (release 1.2)
-     - r8 (release 1.1)
-     - r5 (release 1.0)
+     - ``vieques_iommu``
+     - ``vieques_iommu_lanes1``
    * - mean clock arrival at the ``core_clk`` port registers, SS, TT, FF
      -
-     - 375, 280, 227 ps
-     - 375, 280, 227 ps
-     - 375, 280, 227 ps
-     - 352, 258, 205 ps
+     - 320.1, 243.3, 200.7 ps
+     - 308.2, 231.0, 188.7 ps
    * - mean clock arrival at the ``hclk`` port registers, SS, TT, FF
      -
-     - 188, 140, 113 ps
-     - 188, 140, 113 ps
-     - 188, 140, 113 ps
-     - 191, 144, 118 ps
+     - 199.0, 147.5, 118.7 ps
+     - 170.6, 122.6, 96.1 ps
    * - spread of the port registers about their mean, ``core_clk`` (SS)
-     - 30 ps
-     - 12.4 ps
-     - 12.4 ps
-     - 12.3 ps
-     - 12.1 ps
+     - 34.5 ps
+     - 11.5 ps
+     - 26.1 ps (the request inputs' register)
    * - spread of the port registers about their mean, ``hclk`` (SS)
-     - 30 ps
-     - 7.8 ps
-     - 7.8 ps
-     - 7.3 ps
-     - 5.6 ps
-   * - static IR drop of the block on its own M7 pins, ``VDD`` (TT)
+     - 125 ps
+     - 3.9 ps
+     - 4.6 ps
+   * - static IR drop of the block fed only at its supply pins, ``VDD`` and
+       ``VSS`` (TT)
      - 3%, shared with the chip
-     - 1.96% (13.7 mV)
-     - 1.96% (13.7 mV)
-     - 1.96% (13.7 mV)
-     - 1.96% (13.7 mV)
-   * - static IR drop of the block on its own M7 pins, ``VSS`` (TT)
-     - 3%, shared with the chip
-     - 1.88% (13.2 mV)
-     - 1.88% (13.2 mV)
-     - 1.88% (13.2 mV)
-     - 1.88% (13.2 mV)
-   * - IR drop left for the chip's grid down to the block's pins, ``VDD``
-       and ``VSS``
-     -
-     - 1.04% and 1.12%
-     - 1.04% and 1.12%
-     - 1.04% and 1.12%
-     - 1.04% and 1.12%
+     - 14.5% (101.3 mV) and 12.8% (89.4 mV), missed
+     - 9.8% (68.9 mV) and 10.7% (74.8 mV), missed
    * - power on the sustained workload, TT
      -
-     - 268.7 mW
-     - 268.7 mW
-     - 268.7 mW
-     - 268.9 mW
+     - 268.3 mW, 250.4 mW of it in the macros
+     - 144.0 mW, 133.4 mW of it in the macros
    * - setup slack, ``func`` at SS
      - at least 0
-     - +6.8 ps
-     - +6.8 ps
-     - +6.9 ps
-     - +6.7 ps
+     - +3.9 ps
+     - +12.8 ps
    * - hold slack, worst corner (FF)
      - at least 0
-     - +2.4 ps
-     - +2.5 ps
-     - +2.3 ps
-     - +5.9 ps
+     - +4.4 ps
+     - +3.4 ps

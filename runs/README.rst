@@ -211,3 +211,39 @@ has a record beside this table.
      - 0
      - 8,280 (sign-off's cell area)
      - ``r16_release_1_4.rst``
+   * - r17
+     - 361.26 x 180.63
+     - supply pins at the strap ends on the edges: four grids laid out and
+       their static drop measured fed only at the pins (sign-off's ir
+       check), on release 1.4's RTL; the two-lane grid in use read 14.5%
+       and 12.8%, the derivative 9.9% and 10.7%
+     - +1.5 (the flow's)
+     -
+     - +6.0 (the flow's)
+     - 0
+     - 0
+     -
+     - ``r17_supply_pins.rst``
+   * - r18
+     -
+     - release 1.5 RTL and its tests: function checks only, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r18_release_1_5_rtl.rst``
+   * - r19
+     - 361.26 x 180.63 and 272.16 x 136.08
+     - release 1.5: ``make signoff SIGNOFF_ARGS=--record`` from a clean
+       clone of ``7b44803``; SIGNOFF FAIL on the two-lane block (two
+       planted faults broken by the release, mended in ``d75820f``) and
+       SIGNOFF OPEN on the derivative, the static drop open on both
+     - +3.9 (two lanes), +12.8 (one lane)
+     - 0
+     - +4.4, +3.4
+     - 3 (two lanes, listed), 0
+     - 0
+     - 12,487 and 8,314 (sign-off's cell area)
+     - ``r19_release_1_5.rst``

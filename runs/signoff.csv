@@ -2,19 +2,19 @@ name,figure,value
 vieques_iommu,bench_hit_latency_cycles,6
 vieques_iommu,bench_lookups_per_lane_kcycle,999.3
 vieques_iommu,bench_miss_latency_cycles,17
-vieques_iommu,cell_area_um2,12539.9
+vieques_iommu,cell_area_um2,12487.5
 vieques_iommu,core_area_um2,62932.1
 vieques_iommu,die_area_um2,65254.4
-vieques_iommu,excepted_endpoints,1444
+vieques_iommu,excepted_endpoints,6064
 vieques_iommu,exceptions,14
-vieques_iommu,hold_slack_ns,0.002323
+vieques_iommu,hold_slack_ns,0.004387
 vieques_iommu,max_delays_ns,0.6896
 vieques_iommu,period_ns,0.6896
-vieques_iommu,power_mw,268.723
-vieques_iommu,setup_slack_ns,0.006855
-vieques_iommu,synth_cells,57854
-vieques_iommu,timed_endpoints,88512
-vieques_iommu,wire_length_um,772380
+vieques_iommu,power_mw,268.276
+vieques_iommu,setup_slack_ns,0.003924
+vieques_iommu,synth_cells,58675
+vieques_iommu,timed_endpoints,88532
+vieques_iommu,wire_length_um,739535
 vieques_iommu-keep_snapshot,bench_hit_latency_cycles,6
 vieques_iommu-keep_snapshot,bench_lookups_per_lane_kcycle,999.3
 vieques_iommu-keep_snapshot,bench_miss_latency_cycles,17
@@ -50,16 +50,16 @@ vieques_iommu-stale_status,wire_length_um,781295
 vieques_iommu_lanes1,bench_hit_latency_cycles,6
 vieques_iommu_lanes1,bench_lookups_per_lane_kcycle,999.3
 vieques_iommu_lanes1,bench_miss_latency_cycles,17
-vieques_iommu_lanes1,cell_area_um2,8279.89
+vieques_iommu_lanes1,cell_area_um2,8313.56
 vieques_iommu_lanes1,core_area_um2,35290.6
 vieques_iommu_lanes1,die_area_um2,37035.5
-vieques_iommu_lanes1,excepted_endpoints,1444
+vieques_iommu_lanes1,excepted_endpoints,6064
 vieques_iommu_lanes1,exceptions,14
-vieques_iommu_lanes1,hold_slack_ns,0.002887
+vieques_iommu_lanes1,hold_slack_ns,0.003389
 vieques_iommu_lanes1,max_delays_ns,0.6896
 vieques_iommu_lanes1,period_ns,0.6896
-vieques_iommu_lanes1,power_mw,144.02
-vieques_iommu_lanes1,setup_slack_ns,0.017175
-vieques_iommu_lanes1,synth_cells,39385
-vieques_iommu_lanes1,timed_endpoints,57350
-vieques_iommu_lanes1,wire_length_um,531187
+vieques_iommu_lanes1,power_mw,144.015
+vieques_iommu_lanes1,setup_slack_ns,0.012802
+vieques_iommu_lanes1,synth_cells,39938
+vieques_iommu_lanes1,timed_endpoints,57388
+vieques_iommu_lanes1,wire_length_um,515387
