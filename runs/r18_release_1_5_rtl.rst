@@ -81,8 +81,9 @@ Tests
        configure``
 
 Each new check was also seen to fire on a deliberately broken copy of the
-bench. With Poppy, seeds 100 to 139 of ``restart`` and ``fifo`` failed 40
-of 40 on release 1.4 and passed 40 of 40 on release 1.5, on both tops.
+bench. In the four-state simulator, seeds 100 to 139 of ``restart`` and
+``fifo`` failed 40 of 40 on release 1.4 and passed 40 of 40 on release 1.5
+(before the drop clear moved), on both tops.
 
 Function checks
 ---------------
