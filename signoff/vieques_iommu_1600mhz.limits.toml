@@ -69,7 +69,7 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
-name = ["ahb_*"]
+name = ["ahb_*", "hresetn"]
 modes = ["func"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
