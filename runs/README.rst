@@ -247,3 +247,15 @@ has a record beside this table.
      - 0
      - 12,487 and 8,314 (sign-off's cell area)
      - ``r19_release_1_5.rst``
+   * - r20
+     - 361.26 x 180.63 and 272.16 x 136.08
+     - release 1.5's layouts judged by sign-off's lock, timing and record
+       checks with ``hresetn`` in the locked AHB-Lite port entry, on
+       ``d66a284``; all passed with r19's figures
+     - +3.9, +12.8
+     -
+     - +4.4, +3.4
+     -
+     -
+     -
+     - ``r20_hresetn_budget.rst``
