@@ -10,32 +10,34 @@
   bit grant_running = 0;
   bit [1:0] grant_last_ready = 0;
   bit [1:0] grant_last_valid = 0;
+  bit [1:0] grant_earlier_valid = 0;
   bit [1:0] grant_first_valid = 0;
   longint grant_cycles = 0;
   longint grant_first = 0;
-  longint grant_first_lone = 0;
+  longint grant_first_slot1 = 0;
   bit grant_logging = 0;
   grant_cycle_t grant_log[$];
 
   // Called from core_edge with the values sampled at the edge
   function automatic void grant_edge(bit [1:0] ready, bit [1:0] valid);
     grant_cycle_t entry;
+    int first_slot;
     if (core_phase != CORE_RUNNING) begin
       grant_running = 0;
+      grant_earlier_valid = grant_last_valid;
       grant_last_valid = valid;
       return;
     end
 
-    // First grant after a core reset. With slot 1 asking alone as req_ready
-    // comes up, either slot may be first: the cycles in which req_ready is
-    // still held low may count as grants, as token cycles do.
+    // First grant after a core reset. Slot 0 has the turn two cycles before
+    // req_ready comes up, and the turn moves on from there as in any cycle.
     if (!grant_running) begin
-      if (grant_last_valid == 2'b10 && ready == 2'b10) begin
-        grant_first_lone++;
-      end else if (ready != 2'b01) begin
-        fail($sformatf("cycle %0d: first grant after core reset is req_ready %b with req_valid %b before it, expected slot 0",
-                       core_cycle, ready, grant_last_valid));
-      end
+      first_slot = grant_earlier_valid[1];
+      if (grant_last_valid[1 - first_slot]) first_slot = 1 - first_slot;
+      if (ready != 2'(1 << first_slot))
+        fail($sformatf("cycle %0d: first grant after core reset is req_ready %b with req_valid %b then %b before it, expected slot %0d",
+                       core_cycle, ready, grant_earlier_valid, grant_last_valid, first_slot));
+      if (ready == 2'b10) grant_first_slot1++;
       grant_slot = ready[1];
       grant_running = 1;
       grant_first_valid = grant_last_valid;
@@ -224,8 +226,8 @@
 
     for (int k = 0; k < 6; k++) grant_reset(k % 3);
 
-    $display("grant: %0d cycles checked, lone requests %0d on the same slot and %0d on the other, token cycles in slot 0's turn %0d and slot 1's %0d, first grants after core reset %0d (%0d to slot 1 asking alone)",
-             grant_cycles, gaps[0], gaps[1], turns[0], turns[1], grant_first, grant_first_lone);
+    $display("grant: %0d cycles checked, lone requests %0d on the same slot and %0d on the other, token cycles in slot 0's turn %0d and slot 1's %0d, first grants after core reset %0d (%0d to slot 1)",
+             grant_cycles, gaps[0], gaps[1], turns[0], turns[1], grant_first, grant_first_slot1);
     drain_faults();
     check_all_queues();
   endtask
