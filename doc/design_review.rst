@@ -569,8 +569,8 @@ out for the review.
      - moderate
      - The interface and the specification give the rule the RTL follows:
        a token cycle moves the grant like any other and takes the turn of
-       the slot granted in it, and ``grant_q`` is cleared by the core reset,
-       so slot 0 is granted first.
+       the slot granted in it, and the first grant after a core reset
+       follows from ``grant_q``, which the core reset clears to slot 0.
      - ``+test=grant`` at ``LANES = 1`` (the slot taken after each token
        cycle with both slots busy, and the first grant after core resets
        while slot 1 holds the grant), and the grant check in every run of
@@ -627,18 +627,13 @@ out for the review.
        copy of the RTL.
      - moderate
      - The derivative's bench follows the grant from the ports and checks
-       ``req_ready`` against it in every cycle of every run: slot 0 first
-       after a core reset, then the other slot if it asks and the same slot
-       otherwise, with a token cycle counted as a grant. ``+test=grant``
-       replaces the second ``+test=race`` seed. One case stays open. With
-       slot 1 asking alone as ``req_ready`` comes up after a core reset,
-       the derivative grants slot 1 first, because the cycles in which
-       ``req_ready`` is still held low move the grant as token cycles do,
-       against the interface's "slot 0 is granted first". The interface and
-       the specification now say so, since the RTL of release 1.3 is kept.
-       The bench accepts either slot first in that case, because the ports
-       do not show in which cycle the core's reset synchroniser lets the
-       grant move.
+       ``req_ready`` against it in every cycle of every run: the other
+       slot if it asks and the same slot otherwise, with a token cycle
+       counted as a grant. ``+test=grant`` replaces the second
+       ``+test=race`` seed. The first grant after every core reset is
+       checked by the rule of the interface, section "Request channel",
+       from ``req_valid`` in the two cycles before ``req_ready`` first
+       rises.
      - ``+test=grant``, which fails on all three faults, as do from four
        to eleven other runs through the grant check
    * - D1

@@ -179,9 +179,9 @@ otherwise to the same slot again. A token cycle counts as a grant like any
 other, so it takes the turn of the slot granted in it. A core reset gives
 the turn to slot 0 in the cycle two before the first one in which
 ``req_ready`` can be high again, and from there the turn moves by the same
-rule, so with both slots asking slot 0 has the first turn. With both slots
-busy they alternate, and each token
-cycle delays one slot's turn by two cycles. A lone slot is taken every cycle,
+rule, so with both slots asking from that cycle on, slot 0 has the first
+turn. With both slots busy they alternate, and each token cycle delays one
+slot's turn by two cycles. A lone slot is taken every cycle,
 and the lane idles one cycle whenever traffic moves from one lone slot to
 the other.
 
