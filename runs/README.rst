@@ -259,3 +259,14 @@ has a record beside this table.
      -
      -
      - ``r20_hresetn_budget.rst``
+   * - r21
+     -
+     - the one-lane bench's first-grant check after a core reset follows
+       the interface's rule: function and gate-level checks only, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r21_lanes1_first_grant.rst``
